@@ -391,6 +391,21 @@ batch or a routing round holds every endpoint to the lower of where it was and i
 estimate placed exactly on its level before routing would fail after it by construction. Rounds repeat until
 no admissible move remains or ``limits.rounds`` is reached.
 
+Each trim is a worker apply and a timing dump, about a minute at 45,000 cells, so an endpoint gets at most three
+trims in a round:
+
+1. the moves with the largest estimated loss on the paths that now break the endpoint, until their losses cover
+   the shortfall;
+2. every associated move with a pin on a trace of those paths back through pins whose slew or arrival moved since
+   the plan;
+3. every associated move of the latest batch, or every associated move if the batch has none left.
+
+The second and third trims exist because a loss can enter through side inputs and slew changes several stages
+back, which the estimate does not follow. On the full-size core, reverting one, two, four and more moves at a time
+took up to eleven trims in a round (66 of them in 15 rounds, 66 of the 89 minutes), and the trims that finally
+cleared an endpoint took back 64 to 241 moves at once. A pin over a limit is trimmed by the latest batch's moves
+on its net, or by every move on its net if the batch has none there.
+
 A few rules keep the rounds stable:
 
 * FIXED, FIRM and LOCKED cells count as ``dont_touch``.
@@ -428,7 +443,8 @@ step                         what happens
                              second routing round; a hold miss gets slower flavors on its path; an unedited
                              endpoint is repaired by flavor alone; a pin over its slew, capacitance or
                              fanout limit (worse than at the start, where it was over already) gets the
-                             geometric edits on its net reverted for a second routing round
+                             geometric edits on its net reverted for a second routing round, or, where its
+                             net holds flavor edits alone, the start flavors of those cells back
 7. final flavor round        flavor increases with the final parasitics, without the router margin
 8. fresh verification        new workers on the written database, the router's checker and
                              ``check_placement``; every SDC object that resolved at the start must resolve
@@ -455,6 +471,13 @@ counted as unresolved.
 The routed full-size core had 83 pins over the 320 ps slew limit at SS (up to 357 ps at an input whose estimate
 before routing was 264 ps), where the start had none. The post-route check looked at endpoints only, so these
 would have reached step 8 and sent the pass to the fallback without a second routing round.
+
+A pin over its limit after routing is charged to the cells of its net (its driver and loads). Their geometric
+edits are reverted for the next routing round and report the limit as their reason (``max_slew``,
+``max_capacitance`` or ``max_fanout``), not ``no_slack``. Where the net holds flavor edits and no geometric edit,
+those cells get their start flavors back as flavor repairs, admitted like any other, since a flavor needs no
+routing. The pin is unresolved only if neither applies or admission refuses every such repair, and the workers'
+timing after the repairs decides whether it is cleared, as for an endpoint.
 
 Faster flavors come before geometric reverts because routing moves wires that no edit touched. On the reduced
 core a first round rerouted 151 nets and changed 2,725, and an edited endpoint with 1.9 ps of room lost 3.4 ps
