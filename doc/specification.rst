@@ -400,6 +400,9 @@ trims in a round:
    the plan;
 3. every associated move of the latest batch, or every associated move if the batch has none left.
 
+In each of them only moves with an estimated loss in the broken check are taken back, unless there are none,
+because taking back a move that only made paths slower would worsen a hold break.
+
 The second and third trims exist because a loss can enter through side inputs and slew changes several stages
 back, which the estimate does not follow. On the full-size core, reverting one, two, four and more moves at a time
 took up to eleven trims in a round (66 of them in 15 rounds, 66 of the 89 minutes), and the trims that finally

@@ -702,10 +702,9 @@ class Engine:
         and return them. The workers apply them, time again, and find_broken says whether to repeat.
 
         Moves of the last batch are reverted before older ones, because the older ones were clean
-        before it. For a broken endpoint, each move is charged its estimated loss on the arcs that
-        end on the paths now under the endpoint's level, and the largest charges go first until they
-        cover the shortfall (see _pick for the trims that follow). Only moves with an estimated loss in
-        the broken check are taken back, unless there are none.
+        before it. An endpoint gets at most three trims in a round (see _pick), and only moves with an
+        estimated loss in the broken check are taken back, unless there are none. A pin over a limit
+        takes back the batch's moves on its net, or every move on its net if the batch has none there.
         """
         netlist = self.netlist
         latest = {}
@@ -737,7 +736,7 @@ class Engine:
                 reason = "no_slack" if item.check == "setup" else "hold_margin"
                 # Taking back a move that only slowed paths would make a hold break worse
                 losing = [move for move in linked if move.loss.get(item.scene, (0.0, 0.0))[side] > 0.0]
-                picked = self._pick(losing or linked, item, side, graph, self._trimmed.get(key, 0))
+                picked = self._pick(losing or linked, item, side, graph, self._trimmed.get(key, 0), current)
             else:
                 linked = self._net_moves(item.pin, remaining)
                 picked = [move for move in linked if id(move) in current] or linked
@@ -754,29 +753,35 @@ class Engine:
             reverts.append(move)
         return reverts
 
-    def _pick(self, linked, item, side, graph, attempt):
-        """Reverts for one broken endpoint.
+    def _pick(self, linked, item, side, graph, attempt, current=frozenset()):
+        """Reverts for one broken endpoint, by how often it was trimmed in this round.
 
-        The first trim takes the moves with the largest estimated loss on the paths that now break
-        the endpoint. The loss may come through a slew change several stages back, which the estimate
-        does not follow, so the next trims follow the pins whose slew or arrival moved since the plan
-        back from those paths, rank the moves there by the largest slew change at their pins and then
-        the other moves by loss, and take one, then one, two, four and so on.
+        1. The moves with the largest estimated loss on the paths that now break the endpoint, until
+           their losses cover the shortfall.
+        2. Every move with a pin on a trace of those paths back through pins whose slew or arrival
+           moved since the plan, since a loss can enter through a slew change the estimate does not
+           follow.
+        3. Every move given. The caller passes the batch's moves while the batch has any left.
+
+        A trim that finds nothing takes the next one's set.
         """
         if not linked:
             return []
         netlist = self.netlist
         endpoint = netlist.index[item.pin]
         on_path = self._breaking_paths(graph, endpoint, item, side)
+        plan = self.graphs.get(item.scene) if self.graphs else None
 
+        # Largest estimated losses
         if attempt == 0:
             charged = []
             effect = self._batch_effects.get(item.scene)
-            plan = self.graphs.get(item.scene) if self.graphs else None
             for move in linked:
                 charge = 0.0
-                if effect is not None and plan is not None and move.number is not None \
-                        and move.number < len(effect.arc_pointer) - 1:
+                # Only the batch's moves are charged, because an older move keeps the number it had
+                # in its own round and would read another move's arcs here.
+                if effect is not None and plan is not None and id(move) in current \
+                        and move.number is not None and move.number < len(effect.arc_pointer) - 1:
                     arcs, setup_loss, hold_loss = effect.move_arcs(move.number)
                     loss = setup_loss if side == 0 else hold_loss
                     charge = float(loss[on_path[plan.arc_target[arcs]]].sum())
@@ -794,33 +799,30 @@ class Engine:
             if picked:
                 return picked
 
-        plan = self.graphs.get(item.scene)
-        if plan is None:
-            return linked[:1]
-        arrival_now, arrival_then = (graph.arr_max, plan.arr_max) if side == 0 else (graph.arr_min, plan.arr_min)
-        with np.errstate(invalid="ignore"):
-            moved = (np.abs(np.nan_to_num(graph.slew - plan.slew)) > 1e-3) | \
-                (np.abs(np.nan_to_num(arrival_now - arrival_then)) > 1e-3)
-        reached = graph.fanin_cone_where(np.flatnonzero(on_path).tolist(), moved)
-        mark = np.zeros(len(netlist), dtype=bool)
-        mark[list(reached)] = True
-        change = np.abs(np.nan_to_num(graph.slew - plan.slew))
-        ranked = []
-        for move in linked:
-            pins = [netlist.index[path] for path in move.input_drivers]
-            if move.instance in netlist.master:
-                for _, path in netlist.inputs(move.instance) + netlist.outputs(move.instance):
-                    pins.append(netlist.index[path])
-                    net = netlist.pin_net.get(path)
-                    pins.extend(netlist.index[load] for load in netlist.loads.get(net, ()) if net)
-            touched = [pin for pin in pins if mark[pin]]
-            if touched:
-                ranked.append((-max(change[pin] for pin in touched), move.instance, move))
-        ranked.sort(key=lambda entry: entry[:2])
-        traced = [entry[2] for entry in ranked]
-        rest = sorted((move for move in linked if all(move is not other for other in traced)),
-                      key=lambda move: (-move.loss.get(item.scene, (0.0, 0.0))[side], move.instance))
-        return (traced + rest)[:2 ** max(attempt - 1, 0)]
+        # Moves on the trace of moved pins
+        if attempt <= 1 and plan is not None:
+            arrival_now, arrival_then = (graph.arr_max, plan.arr_max) if side == 0 else (graph.arr_min, plan.arr_min)
+            with np.errstate(invalid="ignore"):
+                moved = (np.abs(np.nan_to_num(graph.slew - plan.slew)) > 1e-3) | \
+                    (np.abs(np.nan_to_num(arrival_now - arrival_then)) > 1e-3)
+            reached = graph.fanin_cone_where(np.flatnonzero(on_path).tolist(), moved)
+            mark = np.zeros(len(netlist), dtype=bool)
+            mark[list(reached)] = True
+            traced = []
+            for move in linked:
+                pins = [netlist.index[path] for path in move.input_drivers]
+                if move.instance in netlist.master:
+                    for _, path in netlist.inputs(move.instance) + netlist.outputs(move.instance):
+                        pins.append(netlist.index[path])
+                        net = netlist.pin_net.get(path)
+                        pins.extend(netlist.index[load] for load in netlist.loads.get(net, ()) if net)
+                if mark[pins].any():
+                    traced.append(move)
+            if traced:
+                return sorted(traced, key=lambda move: (move.instance, KIND_ORDER[move.kind]))
+
+        # Everything associated
+        return sorted(linked, key=lambda move: (move.instance, KIND_ORDER[move.kind]))
 
     @staticmethod
     def _breaking_paths(graph, endpoint, item, side):

@@ -597,14 +597,11 @@ def test_trim_makes_progress_on_a_break_it_cannot_explain(kit):
         block.instances[move.instance] = (move.new_master, pins, dont_touch)
     # flavor steps only slow the path, yet the worker reports the hold endpoint 2 ps worse
     after = block.timing(block.design(), {"out": (40.0, 1.0), "out2": (0.0, 500.0)})
-    reverted = []
-    for _ in range(3):
-        broken = engine.find_broken({"func_TT": after})
-        assert [(item.pin, item.check) for item in broken] == [("out", "hold")]
-        reverts = engine.trim(broken, {"func_TT": after})
-        assert len(reverts) == 1
-        reverted += reverts
-    assert sorted(move.instance for move in reverted) == sorted(move.instance for move in moves)
+    broken = engine.find_broken({"func_TT": after})
+    assert [(item.pin, item.check) for item in broken] == [("out", "hold")]
+    # No move is charged a hold loss, so the first trim takes the whole trace at once
+    reverts = engine.trim(broken, {"func_TT": after})
+    assert [move.instance for move in reverts] == sorted(move.instance for move in moves)
     assert engine.trim(engine.find_broken({"func_TT": after}), {"func_TT": after}) == []
 
 
