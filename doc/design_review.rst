@@ -183,5 +183,7 @@ that covers it exists and passes.
      - After routing, a pin over its slew, capacitance or fanout limit, worse than at the start, gets the geometric
        edits on its net reverted for the next routing round.
      - ``test_spec_routed_limits.py`` (pass; its revert and second-round tests fail on the previous check); the
-       judge's run cpu_core-routed1 shows the case; no full-size pass has run with the fix, and the decision
-       rounds' estimate of a merged net is still too short (open)
+       judge's run cpu_core-routed1 shows the case; no full-size pass has run with the fix. The merged net's
+       estimate now charges the output net's load through the input net's resistance
+       (``test_merged_net_tiny.py``, ``runs/cpu_core/merged_net.md``), and one of the three nets is still
+       estimated under the limit (open)

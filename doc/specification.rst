@@ -233,6 +233,15 @@ edit                                       meaning
 ``INPUT_NET OUTPUT_NET LOADS...``
 =========================================  ==================================================================
 
+Until it is routed and extracted, the merged net of a removal is timed on a pi model and Elmore delays that the
+worker builds from the timer's reduced models of the two old nets. The output net's wire hangs from the buffer's
+old input pin, and its capacitance charges through the input net's resistance up to that pin, so a moved load's
+Elmore delay is ``T(buffer) + R(buffer) * (C(output net) - C(buffer pin)) + T(load)``, not the sum of the two
+delays. A load of the input net gains ``R(shared) * (C(output net) - C(buffer pin))``. The reduced models carry no
+resistance, so the path resistance to a pin is taken as ``2 T / C`` of its old net, as for a uniform wire, and
+the shared resistance as the smaller of the load's and the buffer's. On the full-size core ``2 T / C`` lay
+between 0.49 and 1.99 times the extracted path resistance to the buffer.
+
 Snapshot, floors and margins
 ----------------------------
 

@@ -31,6 +31,8 @@ SLACK_TOLERANCE = 0.01
 # endpoints by a few hundredths of a ps, so the check after a batch lets an endpoint lose this much
 # beyond its level, never going below zero from above it.
 ESTIMATE_TOLERANCE = 0.1
+# A geometric edit reverted after routing for several failures reports the first of these
+REVERT_REASONS = ("max_slew", "max_capacitance", "max_fanout", "no_slack", "hold_margin")
 
 
 @dataclass
@@ -114,6 +116,7 @@ class Repair:
     flavor: list
     reverts: list
     unresolved: list
+    reasons: dict = field(default_factory=dict)
 
 
 class _Margins:
@@ -153,6 +156,8 @@ class Engine:
         self.counts = {}
         self._refused = {}
         self._touched_at = {}
+        self._routed = False
+        self._kept_reasons = set()
         self.exclusion = {name: self._exclusion(name) for name in self.netlist.instances()}
 
     # Snapshot
@@ -553,7 +558,7 @@ class Engine:
         for number, move in enumerate(moves):
             by_instance.setdefault(move.instance, []).append(failure[number])
         for name, failures in by_instance.items():
-            if name in taken:
+            if name in taken or name in self._kept_reasons:
                 continue
             known = [item for item in failures if item is not None]
             if not known:
@@ -584,6 +589,7 @@ class Engine:
         self.history.setdefault(move.instance, []).append(move)
         self.pending.append(move)
         self.reason.pop(move.instance, None)
+        self._kept_reasons.discard(move.instance)
 
     def _undo(self, move):
         netlist = self.netlist
@@ -855,14 +861,23 @@ class Engine:
         self.pending = []
         self.taint = {}
         self._refused = {}
+        self._routed = True
 
-    def revert(self, moves, reason="reroute_failed"):
-        """Undo moves after routing (for a second routing round) and return their edits."""
+    def revert(self, moves, reason="reroute_failed", reasons=None):
+        """Undo moves after routing (for a second routing round) and return their edits.
+
+        reasons gives the report's reason by instance where it is not reason. Once the pass has routed,
+        a revert's reason stays in the report even if a later flavor move of the cell is refused,
+        because the revert is what left the cell alone.
+        """
+        reasons = reasons or {}
         edits = []
         for move in sorted(moves, key=lambda move: move.instance, reverse=True):
             self._undo(move)
             self.blocked.add((move.instance, move.kind, move.new_master))
-            self.reason[move.instance] = (reason, None, None)
+            self.reason[move.instance] = (reasons.get(move.instance, reason), None, None)
+            if self._routed:
+                self._kept_reasons.add(move.instance)
             edits.append(move.revert_edit())
         return sorted(edits, key=lambda edit: edit.instance)
 
@@ -925,13 +940,22 @@ class Engine:
         An edited endpoint first gets the start flavor back on the edited cells of its worst path, then
         faster flavors there; if the estimate says that is not enough, its geometric edits are reverted.
         An unedited endpoint is repaired by flavor alone, a faster one for setup and a slower one for hold.
-        A pin over a limit gets the geometric edits on its net reverted.
+        A pin over a limit gets the geometric edits on its net reverted, or where its net holds flavor
+        edits alone, the start flavors of those cells back. reasons gives each revert's report reason.
         """
         graphs = self.graphs if timings is None else self.build_graphs(timings)
         netlist = self.netlist
         proposals = {}
         reverts = {}
+        reasons = {}
         unresolved = []
+
+        def charge(move, reason):
+            reverts[id(move)] = move
+            held = reasons.get(move.instance)
+            if held is None or REVERT_REASONS.index(reason) < REVERT_REASONS.index(held):
+                reasons[move.instance] = reason
+
         wanted = []
         edited_moves = [move for moves in self.history.values() for move in moves]
         table = self._associations(edited_moves)
@@ -981,6 +1005,29 @@ class Engine:
                     break
             wanted.append((item, graph, taken))
 
+        # Limits on nets without a geometric edit
+        latest = [move for move in edited_moves if move is self.history.get(move.instance, [None])[-1]]
+        restoring = []
+        for item in limits:
+            on_net = self._net_moves(item.pin, latest)
+            geometric = [move for move in on_net if move.geometric]
+            for move in geometric:
+                charge(move, item.check)
+            if geometric:
+                continue
+            repairs = []
+            for name in sorted({move.instance for move in on_net}):
+                move = proposals.get(name)
+                if move is None:
+                    move = self._faster(name, restore_only=True)
+                    if move is None or not self._is_faster(move):
+                        continue
+                    proposals[name] = move
+                elif not self._is_faster(move):
+                    continue
+                repairs.append(move)
+            restoring.append((item, repairs))
+
         # Admission can refuse a repair that would break another floor, so an endpoint counts only the
         # gain of its admitted repairs before it falls to geometric reverts.
         flavor = self._admit_repairs(sorted(proposals.values(), key=lambda move: move.instance), graphs)
@@ -996,7 +1043,7 @@ class Engine:
                 geometric.sort(key=lambda move: (-move.loss.get(item.scene, (0.0, 0.0))[side], move.instance))
                 recovered = 0.0
                 for move in geometric:
-                    reverts[id(move)] = move
+                    charge(move, "no_slack" if item.check == "setup" else "hold_margin")
                     recovered += move.loss.get(item.scene, (0.0, 0.0))[side]
                     if kept + recovered >= item.shortfall:
                         break
@@ -1004,16 +1051,13 @@ class Engine:
                     continue
             unresolved.append(item)
 
-        # A pin over its slew, capacitance or fanout limit gets the geometric edits on its net reverted.
-        latest = [move for move in edited_moves if move is self.history.get(move.instance, [None])[-1]]
-        for item in limits:
-            geometric = [move for move in self._net_moves(item.pin, latest) if move.geometric]
-            for move in geometric:
-                reverts[id(move)] = move
-            if not geometric:
+        # The workers' timing after the repairs decides whether a restored net is clear
+        for item, repairs in restoring:
+            if not any(id(move) in admitted for move in repairs):
                 unresolved.append(item)
 
-        return Repair(flavor, sorted(reverts.values(), key=lambda move: move.instance), unresolved)
+        return Repair(flavor, sorted(reverts.values(), key=lambda move: move.instance), unresolved,
+                      dict(sorted(reasons.items())))
 
     def _faster(self, name, restore_only):
         netlist = self.netlist
@@ -1032,6 +1076,11 @@ class Engine:
         if not target or target == master or not self._known_everywhere(target):
             return None
         return Move(name, "flavor_down", master, target, self.leakage(master) - self.leakage(target))
+
+    def _is_faster(self, move):
+        order = self.families.flavor_order
+        old, new = self.families.flavor_of(move.old_master), self.families.flavor_of(move.new_master)
+        return old in order and new in order and order.index(new) > order.index(old)
 
     def _slower(self, name):
         netlist = self.netlist

@@ -1,9 +1,11 @@
 """One recovery pass (steps 1 to 8 of the specification) and the replay of a change list."""
 
 import fnmatch
+import gc
 import re
 import shutil
 import time
+from dataclasses import dataclass
 from pathlib import Path
 
 from . import check, handoff, report, worker
@@ -280,42 +282,18 @@ def run_pass(config_path, out_dir):
     log = Progress(work / "progress.log")
     clock.progress = log
 
-    clock.step("load")
-    pool = start_workers(config, work / "workers", single_view)
-    try:
-        design = read_design(pool, config)
-        start_timings = read_timings(pool, "start")
-
-        clock.step("snapshot")
-        names, resolved_start = sdc_names(config, design)
-        settings = Settings.from_config(config)
-        engine = Engine(design, libraries, families, settings, single_view=single_view, sdc_names=names)
-        engine.snapshot(start_timings)
-        start_masters = dict(engine.start_master)
-        changes = ChangeList.for_inputs(config.design_database, config.design_netlist, config_path,
-                                        config.route.threads)
-
-        clock.step("decision rounds")
-        start_graphs = engine.build_graphs(start_timings)
-        timings = decision_rounds(engine, pool, start_timings, config, work, log, DECISIONS, True, "round")
-        outcome = _route_and_finish(engine, pool, timings, config, work, log, clock, changes, spread, start_graphs)
-    finally:
-        pool.quit()
-
-    if outcome is not None:
-        database, spef = outcome
-        clock.step("verify")
-        problems, final_timings = verify(config, work, single_view, database, spef, engine, spread, resolved_start,
-                                         start_graphs, log)
-        if problems:
-            log.append("fresh verification failed after routing: " + "; ".join(problems[:5]))
-            outcome = None
-    if outcome is None:
+    start, routed = _routed_pass(config, config_path, libraries, families, single_view, spread, work, log, clock)
+    if routed is not None:
+        engine, changes, database, final_timings = routed
+    else:
+        # The first engine, its timings and graphs went with _routed_pass. Collect them now, so that they
+        # are never held together with the fallback's own.
+        gc.collect()
         clock.step("fallback")
         engine, changes, start_graphs, database, spef = _fallback(config, config_path, libraries, families,
-                                                                   single_view, names, work, log, start_timings)
+                                                                   single_view, start.names, work, log)
         clock.step("verify")
-        problems, final_timings = verify(config, work, single_view, database, spef, engine, spread, resolved_start,
+        problems, final_timings = verify(config, work, single_view, database, spef, engine, spread, start.resolved,
                                          start_graphs, log)
         if problems:
             (out / "pass.log").write_text("\n".join(log) + "\n")
@@ -327,6 +305,7 @@ def run_pass(config_path, out_dir):
     changes.write(out / "changes.tcl")
     rows = engine.records()
     report.write_report(out / "report.tsv", rows)
+    start_masters = start.masters
     final_masters = {name: engine.netlist.master.get(name) for name in start_masters}
     macros = macro_masters(config, libraries)
     summary = {
@@ -338,7 +317,7 @@ def run_pass(config_path, out_dir):
         "standard_cell_area_final_um2": total_area(engine, final_masters, macros),
         "area_start_um2": total_area(engine, start_masters),
         "area_final_um2": total_area(engine, final_masters),
-        "scenes_start": scene_figures(start_timings),
+        "scenes_start": start.figures,
         "scenes_final": scene_figures(final_timings),
         "actions": _count(row.action for row in rows),
         "reasons": _count(row.reason for row in rows if row.reason not in (None, "-")),
@@ -349,6 +328,52 @@ def run_pass(config_path, out_dir):
     report.write_summary(out / "summary.json", summary)
     (out / "pass.log").write_text("\n".join(log) + "\n")
     return summary
+
+
+@dataclass
+class Start:
+    """What the pass keeps of the start once the first engine is gone."""
+    figures: dict
+    masters: dict
+    names: set
+    resolved: dict
+
+
+def _routed_pass(config, config_path, libraries, families, single_view, spread, work, log, clock):
+    """Steps 2 to 8 with routing. Returns what the pass keeps of the start, and the engine, change list,
+    database and final timing, or None in their place to fall back."""
+    clock.step("load")
+    pool = start_workers(config, work / "workers", single_view)
+    try:
+        design = read_design(pool, config)
+        start_timings = read_timings(pool, "start")
+
+        clock.step("snapshot")
+        names, resolved_start = sdc_names(config, design)
+        settings = Settings.from_config(config)
+        engine = Engine(design, libraries, families, settings, single_view=single_view, sdc_names=names)
+        engine.snapshot(start_timings)
+        start = Start(scene_figures(start_timings), dict(engine.start_master), names, resolved_start)
+        changes = ChangeList.for_inputs(config.design_database, config.design_netlist, config_path,
+                                        config.route.threads)
+
+        clock.step("decision rounds")
+        start_graphs = engine.build_graphs(start_timings)
+        timings = decision_rounds(engine, pool, start_timings, config, work, log, DECISIONS, True, "round")
+        outcome = _route_and_finish(engine, pool, timings, config, work, log, clock, changes, spread, start_graphs)
+    finally:
+        pool.quit()
+    if outcome is None:
+        return start, None
+
+    database, spef = outcome
+    clock.step("verify")
+    problems, final_timings = verify(config, work, single_view, database, spef, engine, spread, resolved_start,
+                                     start_graphs, log)
+    if problems:
+        log.append("fresh verification failed after routing: " + "; ".join(problems[:5]))
+        return start, None
+    return start, (engine, changes, database, final_timings)
 
 
 def _count(values):
@@ -430,7 +455,9 @@ def _route_and_finish(engine, pool, timings, config, work, log, clock, changes, 
                 log.append(f"geometric reverts still needed after the last routing round")
                 return None
             unique = {id(move): move for move in reverts}
-            edits = engine.revert(list(unique.values()), "reroute_failed" if failed else "no_slack")
+            reasons = dict(repair.reasons) if repair else {}
+            reasons.update((name, "reroute_failed") for name in failed)
+            edits = engine.revert(list(unique.values()), "no_slack", reasons)
             edits += [move.edit() for move in (repair.flavor if repair else [])]
             edits = sorted(edits, key=lambda edit: edit.instance)
             apply_edits(pool, edits, work, f"revert{round_number}")
@@ -453,7 +480,7 @@ def _footprint_changes(engine, edit):
     return families.drive_of(start) != families.drive_of(edit.master)
 
 
-def _fallback(config, config_path, libraries, families, single_view, names, work, log, start_timings):
+def _fallback(config, config_path, libraries, families, single_view, names, work, log):
     """The start database with flavor moves alone; every geometric edit is reported reroute_failed."""
     log.append("falling back to the start database with flavor moves alone")
     folder = work / "fallback"

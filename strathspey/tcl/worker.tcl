@@ -962,8 +962,14 @@ proc sw::remove {name} {
 
 # The merged net keeps the input net's wire up to the removed buffer and
 # hangs the output net's wire from there. Its far capacitance sits behind
-# both resistances, less the buffer's input pin, and every moved load is
-# reached through the buffer's old input.
+# both resistances, less the buffer's input pin.
+#
+# Elmore delays of wires in series do not add. The output net's load now
+# charges through the input net's path to the buffer, and through the part
+# of that path that a load of the input net shares. The reduced models hold
+# no resistance, so a path's resistance is taken as 2 T / C, as for a
+# uniform wire, and a load shares at most the shorter of its own path and
+# the buffer's.
 proc sw::merged_model {input_model output_model buffer_input pin_caps} {
     lassign $input_model driver input_pi input_loads
     lassign $output_model - output_pi output_loads
@@ -971,25 +977,44 @@ proc sw::merged_model {input_model output_model buffer_input pin_caps} {
         return [list $driver {} {}]
     }
     set pi {}
+    set added {}
+    set input_cap {}
     dict for {key values} $input_pi {
         lassign $values c2 rpi c1
         lassign [dict get $output_pi $key] out_c2 out_rpi out_c1
-        set far [expr {max($c1 - [dict get $pin_caps $key] + $out_c2 + $out_c1, 0.0)}]
+        set pin [dict get $pin_caps $key]
+        set far [expr {max($c1 - $pin + $out_c2 + $out_c1, 0.0)}]
         dict set pi $key [list $c2 [expr {$rpi + $out_rpi}] $far]
+        dict set added $key [expr {$out_c2 + $out_c1 - $pin}]
+        dict set input_cap $key [expr {$c2 + $c1}]
     }
+
+    set to_buffer [dict get $input_loads $buffer_input]
     set loads {}
     dict for {load delays} $input_loads {
-        if {$load ne $buffer_input} {
-            dict set loads $load $delays
+        if {$load eq $buffer_input} {
+            continue
+        }
+        dict for {key elmore} $delays {
+            set shared [path_resistance [expr {min($elmore, [dict get $to_buffer $key])}] [dict get $input_cap $key]]
+            dict set loads $load $key [expr {$elmore + $shared * [dict get $added $key]}]
         }
     }
-    set to_buffer [dict get $input_loads $buffer_input]
     dict for {load delays} $output_loads {
         dict for {key elmore} $delays {
-            dict set loads $load $key [expr {[dict get $to_buffer $key] + $elmore}]
+            set before [dict get $to_buffer $key]
+            set resistance [path_resistance $before [dict get $input_cap $key]]
+            dict set loads $load $key [expr {$before + $resistance * [dict get $added $key] + $elmore}]
         }
     }
     return [list $driver $pi $loads]
+}
+
+proc sw::path_resistance {elmore capacitance} {
+    if {$capacitance <= 0.0} {
+        return 0.0
+    }
+    return [expr {2.0 * $elmore / $capacitance}]
 }
 
 proc sw::restore {name master x y orient input_name output_name args} {

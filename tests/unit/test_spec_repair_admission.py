@@ -181,6 +181,7 @@ def test_refused_repair_sends_the_edited_endpoint_to_a_revert(routed):
 
     assert not [move for move in repair.flavor if move.instance in PATHS["ga"]]
     assert reverted(repair) == [("ga_xds", "downsize")]
+    assert repair.reasons == {"ga_xds": "no_slack"}
     assert endpoint not in unresolved(repair)
 
 
@@ -349,6 +350,7 @@ def test_hold_repair_refused_for_a_slew_limit_sends_the_endpoint_to_a_revert(tmp
     if limits:
         assert not [instance for instance in moves if instance in PATHS["gl"]]
         assert reverted(repair) == [("gl_xds", "downsize")]
+        assert repair.reasons == {"gl_xds": "hold_margin"}
     else:
         assert moves == {"gl_a": AND_R_SMALL}
         assert reverted(repair) == []

@@ -1,3 +1,5 @@
+import copy
+import dataclasses
 import json
 from pathlib import Path
 
@@ -5,11 +7,13 @@ import pytest
 
 from conftest import LIBERTY
 from fakes2 import Databases, install
-from harness import build, checked_inputs, write_config
-from strathspey import recover
+from harness import base_block, build, checked_inputs, write_config
+from strathspey import handoff, recover
 from strathspey.design import SceneTiming
-from test_pass_control import BUFFER, SCENES, SPREAD_PS, START, Pass, assert_fell_back, pass_block, read_rows
-from test_post_route_repair import SPREAD
+from strathspey.handoff import Marker
+from test_pass_control import (BUFFER, SCENES, SPREAD_PS, START, Pass, assert_fell_back, pass_block,
+                               read_rows, stage)
+from test_post_route_repair import SLACK_TOLERANCE, SPREAD, TIMER_PS
 
 # Pin record fields of the timing file, counted from the record kind
 FIELD = {"slew": 8, "cap": 10}
@@ -71,12 +75,11 @@ class Routed:
         return getattr(self.start_timings[scene].pins[pin], column)
 
 
-@pytest.fixture
-def routed(tmp_path):
+def plan(tmp_path, start=START):
     block = pass_block()
-    engine, timings, _ = build(tmp_path, block, START, limits=LIMITS)
+    engine, timings, _ = build(tmp_path, block, start, limits=LIMITS)
     start_graphs = engine.build_graphs(timings)
-    required = {scene: block.write_timing(tmp_path / f"start_{scene}.tsv", START, limits=LIMITS)["required"]
+    required = {scene: block.write_timing(tmp_path / f"start_{scene}.tsv", start, limits=LIMITS)["required"]
                 for scene in SCENES}
 
     moves = engine.plan_round(timings)
@@ -88,6 +91,11 @@ def routed(tmp_path):
         else:
             block.instances[move.instance].master = move.new_master
     return Routed(tmp_path, engine, block, required, timings, start_graphs)
+
+
+@pytest.fixture
+def routed(tmp_path):
+    return plan(tmp_path)
 
 
 def over_at(over):
@@ -115,6 +123,7 @@ def test_pin_over_its_limit_reverts_the_geometric_edit_on_its_net(routed, pin, c
     assert over_at(over) == [("func_SS", pin, check)]
 
     assert reverted(repair) == [edit]
+    assert repair.reasons == {edit[0]: check}
     assert unresolved(repair) == []
     assert repair.flavor == []
 
@@ -123,19 +132,53 @@ def test_pin_over_its_limit_reverts_the_geometric_edit_on_its_net(routed, pin, c
     assert over_at(found) == [("func_SS", pin, check)]
 
 
-# A pin over its limit with no geometric edit on its net
-@pytest.mark.parametrize("pin, column, figure, check", [
+# A pin over its limit on an unedited net
+def test_pin_over_its_limit_on_an_unedited_net_is_unresolved(routed):
     # hr1 is unedited and its output has the default 40 fF limit
-    ("hr1/Y", "cap", 45.0, "max_capacitance"),
-    # fl1 only changed flavor, which is not a geometric edit
-    ("fl1_capture/D", "slew", 26.0, "max_slew"),
-], ids=["unedited", "flavor_edit_only"])
-def test_pin_over_its_limit_without_a_geometric_edit_is_unresolved(routed, pin, column, figure, check):
-    _, over, repair = routed.check({"func_SS": {pin: {column: figure}}})
+    pin, check = "hr1/Y", "max_capacitance"
+    _, over, repair = routed.check({"func_SS": {pin: {"cap": 45.0}}})
     assert over_at(over) == [("func_SS", pin, check)]
 
     assert reverted(repair) == []
+    assert repair.flavor == []
     assert unresolved(repair) == [(pin, check)]
+
+
+# A pin over its limit on a net with a flavor edit alone: fl1 went from SL to L
+@pytest.mark.parametrize("pin, column", [("fl1_capture/D", "slew"), ("fl1/Y", "cap")], ids=["load", "driver"])
+def test_pin_over_its_limit_with_a_flavor_edit_alone_gets_the_start_flavor_back(routed, pin, column):
+    check = "max_slew" if column == "slew" else "max_capacitance"
+    _, over, repair = routed.check({"func_SS": {pin: {column: 45.0}}})
+    assert over_at(over) == [("func_SS", pin, check)]
+
+    assert [(move.instance, move.old_master, move.new_master) for move in repair.flavor] == [
+        ("fl1", "INVx1_ASAP7_75t_L", "INVx1_ASAP7_75t_SL")]
+    assert routed.engine.netlist.master["fl1"] == "INVx1_ASAP7_75t_SL"
+    assert reverted(repair) == []
+    assert repair.reasons == {}
+    assert unresolved(repair) == []
+
+
+def test_pin_over_its_limit_whose_flavor_repair_is_refused_is_unresolved(tmp_path):
+    # fl1_capture starts with 3 ps of hold, which is its floor. The SL to L step gave it 5.6 ps, and the
+    # start flavor takes them back, under the floor plus the timer margin that admission keeps.
+    routed = plan(tmp_path, {**START, "fl1_capture/D": (30.0, 3.0)})
+    before = routed.engine.netlist.master["fl1"]
+    restored = copy.deepcopy(routed.block)
+    restored.instances["fl1"].master = "INVx1_ASAP7_75t_SL"
+    (tmp_path / "trial").mkdir()
+    trial = Routed(tmp_path / "trial", routed.engine, restored, routed.required, routed.start_timings,
+                   routed.start_graphs)
+    timings = trial.timings({})
+    for scene in SCENES:
+        assert timings[scene].endpoints["fl1_capture/D"][1] < 3.0 + TIMER_PS - SLACK_TOLERANCE
+    _, over, repair = routed.check({"func_SS": {"fl1_capture/D": {"slew": 26.0}}})
+    assert over_at(over) == [("func_SS", "fl1_capture/D", "max_slew")]
+
+    assert repair.flavor == []
+    assert routed.engine.netlist.master["fl1"] == before
+    assert reverted(repair) == []
+    assert unresolved(repair) == [("fl1_capture/D", "max_slew")]
 
 
 # A pin over its limit at the start
@@ -223,8 +266,8 @@ def test_limit_on_merged_net_after_round_one_restores_the_buffer_in_round_two(tm
 
     rows = read_rows(out / "report.tsv")
     assert rows["rb1"]["final_master"] == BUFFER
-    assert rows["rb1"]["action"] != "remove"
-    assert rows["rb1"]["reason"] != "reroute_failed"
+    assert rows["rb1"]["action"] == "none"
+    assert rows["rb1"]["reason"] == {"slew": "max_slew", "capacitance": "max_capacitance"}[violation]
     assert rows["ds1"]["action"] == "downsize"
 
     # the written database has rb1 back, so the merged net and its violation are gone
@@ -242,3 +285,113 @@ def test_limit_on_merged_net_after_the_only_round_falls_back(tmp_path, monkeypat
 
     assert len(databases.rounds) == 1
     assert_fell_back(Pass(out, databases, read_rows(out / "report.tsv"), (out / "changes.tcl").read_text()))
+
+
+class FlavorNetDatabases(Databases):
+    """Stand-in databases in which fl1's output net comes back from the router over its slew limit unless
+    fl1 is in its start flavor, as a slower driver on a longer wire would."""
+
+    def timing(self, block, scene, routed, path):
+        block.write_timing(path, self.targets, limits=LIMITS, required=self.required_times(scene, routed))
+        if routed and scene == "func_SS" and block.instances["fl1"].master != "INVx1_ASAP7_75t_SL":
+            patch(path, {"fl1_capture/D": {"slew": 26.0}})
+
+
+def test_limit_on_a_flavor_edited_net_is_repaired_without_a_second_round(tmp_path, monkeypatch):
+    config_path = write_config(tmp_path)
+    (tmp_path / "spread" / "null.json").write_text(json.dumps({scene: {"wns_ps": SPREAD_PS} for scene in SCENES}))
+    monkeypatch.setenv("UNIT_LIBERTY", str(LIBERTY))
+    block = pass_block()
+    block.write_verilog(tmp_path / "design" / "block.v")
+    databases = FlavorNetDatabases(tmp_path / "stand_ins", tmp_path / "design" / "block.odb", block, START)
+    module = install(monkeypatch, databases, checked_inputs)
+    out = tmp_path / "out"
+    summary = module.run_pass(str(config_path), str(out))
+
+    assert len(databases.rounds) == 1
+    assert ("swap", "fl1") in [(edit.kind, edit.instance) for edit in databases.rounds[0]]
+    assert summary["routing_rounds"] == 1
+    assert databases.outputs[-1][0] != databases.start_database
+    assert any("1 flavor repairs, 0 geometric reverts, 0 unresolved" in line for line in summary["log"])
+
+    rows = read_rows(out / "report.tsv")
+    assert rows["fl1"]["final_master"] == rows["fl1"]["start_master"] == "INVx1_ASAP7_75t_SL"
+    assert rows["rb1"]["action"] == "remove"
+    assert rows["ds1"]["action"] == "downsize"
+    final, _ = databases.lookup(databases.outputs[-1][1])
+    assert final.instances["fl1"].master == "INVx1_ASAP7_75t_SL"
+
+
+def test_reverts_after_a_router_marker_and_a_limit_keep_their_own_reasons(tmp_path, monkeypatch):
+    # Round 1 leaves a router marker on ds1 and the merged net of rb1 over its slew limit
+    limits, merged = VIOLATIONS["slew"]
+    config_path = write_config(tmp_path)
+    (tmp_path / "spread" / "null.json").write_text(json.dumps({scene: {"wns_ps": SPREAD_PS} for scene in SCENES}))
+    monkeypatch.setenv("UNIT_LIBERTY", str(LIBERTY))
+    block = pass_block()
+    block.write_verilog(tmp_path / "design" / "block.v")
+    databases = MergedNetDatabases(tmp_path / "stand_ins", tmp_path / "design" / "block.odb", block, START,
+                                   limits=limits, merged=merged)
+    module = install(monkeypatch, databases, checked_inputs)
+    route_round = handoff.route_round
+
+    def marked_round(*args, **options):
+        result = route_round(*args, **options)
+        if result.round == 1:
+            marker = Marker("Metal2Short", "M2", (1.0, 1.0, 1.2, 1.2), ("ds1_y",), ("ds1",), ("net:ds1_y",))
+            result = dataclasses.replace(result, markers=[marker])
+        return result
+
+    monkeypatch.setattr(handoff, "route_round", marked_round)
+    out = tmp_path / "out"
+    module.run_pass(str(config_path), str(out))
+
+    assert len(databases.rounds) == 2
+    assert sorted((edit.kind, edit.instance) for edit in databases.rounds[1]) == [("restore", "rb1"),
+                                                                                  ("swap", "ds1")]
+    rows = read_rows(out / "report.tsv")
+    assert (rows["rb1"]["action"], rows["rb1"]["reason"]) == ("none", "max_slew")
+    assert (rows["ds1"]["action"], rows["ds1"]["reason"]) == ("none", "reroute_failed")
+
+
+# A revert's reason outlasts a later refusal of the same cell
+def test_limit_reason_of_a_revert_stays_after_the_final_round_refuses_a_flavor_step(tmp_path):
+    # The SL buffer goes in round 1. Its merged net comes back over the slew limit, so the buffer is
+    # restored, and with 2 ps left at its capture flop the final round refuses its SL to L step.
+    block = base_block()
+    stage(block, "sb", "BUFx2_ASAP7_75t_SL")
+    start = {"zq": (-10.0, 300.0), "sb_capture/D": (40.0, 300.0)}
+    limits = {"sb_capture/D": {"slew_limit": 20.0}}
+    engine, timings, _ = build(tmp_path, copy.deepcopy(block), start, limits=limits)
+    start_graphs = engine.build_graphs(timings)
+    moves = engine.plan_round(timings)
+    assert [(move.instance, move.kind) for move in moves] == [("sb", "remove")]
+    engine.mark_routed()
+
+    def timed(design, tag, targets, values):
+        found = {}
+        for scene in SCENES:
+            path = tmp_path / f"{tag}_{scene}.tsv"
+            design.write_timing(path, targets, limits=limits)
+            patch(path, values.get(scene, {}))
+            mode, corner = scene.split("_")
+            found[scene] = SceneTiming.from_file(str(path), scene, mode, corner)
+        return found
+
+    merged = copy.deepcopy(block)
+    merged.remove("sb")
+    after = timed(merged, "routed", start, {"func_SS": {"sb_capture/D": {"slew": 26.0}}})
+    over = [item for item in engine.find_broken(after, start_graphs) if item.check in LIMIT_CHECKS]
+    assert over_at(over) == [("func_SS", "sb_capture/D", "max_slew")]
+    repair = engine.repair(over, after)
+    assert reverted(repair) == [("sb", "remove")]
+    engine.revert(repair.reverts, "no_slack", repair.reasons)
+
+    tight = timed(block, "final", {**start, "sb_capture/D": (2.0, 300.0)}, {})
+    survey = engine.plan_round(tight, kinds=("flavor_up",), route=False, survey=True)
+    assert [(move.instance, failure[0]) for move, failure in survey if move.instance == "sb"] == [
+        ("sb", "no_slack")]
+    assert engine.plan_round(tight, kinds=("flavor_up",), route=False) == []
+
+    row = {row.instance: row for row in engine.records()}["sb"]
+    assert (row.final_master, row.action, row.reason) == ("BUFx2_ASAP7_75t_SL", "none", "max_slew")

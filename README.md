@@ -109,7 +109,7 @@ brought up to date at the commit that contains it.
 | baseline, DRC and LVS | DRC (36 of 169 windows) and LVS passed on the baseline (`runs/cpu_core/decks.md`); other windows were not drawn, and no full-size pass output has been checked |
 | tool leakage sum | the tool's Liberty sum at TT reads 12% above the judge's state-weighted leakage on the baseline (100.1 against 89.0 uW); decisions use the tool's figures, the bar the judge's |
 | report slack for WNS0 < 0 | `slack_ps` shows the raw slack, not the slack above floor, when a scene starts with negative WNS |
-| merged-net estimate | a removed buffer's merged net is estimated with both wires in series, which is far too short at full size: after routing, the nets left by two removed buffers carried 25 and 28 loads at up to 357 ps of slew against an estimate of 264 ps. The post-route check now reverts the geometric edits on a net with a pin over its limit for the next routing round (commit 9028613), which has not run at full size. The decision rounds still admit such removals |
+| merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch holds no margin on merged nets, so such a removal is left to the post-route check (commit 9028613). Neither has run at full size |
 | flow log noise | both flow configurations print `expr: syntax error` several hundred times where make evaluates the setup margin with an empty period; the repair steps read the right margin (214 ps), but the cause was not traced |
 | `make tiny` | takes about 12.5 minutes on 4 cores, not a few minutes |
 | coverage and mutants | not pursued on the test blocks, listed in `signoff/pending` |
