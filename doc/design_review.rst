@@ -186,4 +186,34 @@ that covers it exists and passes.
        judge's run cpu_core-routed1 shows the case; no full-size pass has run with the fix. The merged net's
        estimate now charges the output net's load through the input net's resistance
        (``test_merged_net_tiny.py``, ``runs/cpu_core/merged_net.md``), and one of the three nets is still
-       estimated under the limit (open)
+       estimated under the limit. The check after a batch therefore keeps every pin of a merged net that is not
+       yet routed 10% under its slew and capacitance limits (``margins.merged_limit``,
+       ``test_spec_merged_limit.py``, eleven of its 28 cases fail without the margin) (open until a full-size
+       pass has run with it)
+   * - S9
+     - In round 4 of the full-size pass one multiplier register input lost 5.8 ps through side inputs of its worst
+       path. Each trim after a failed estimate doubled its reverts (3, 2, 4, 9, 17, 34 and 67 moves), so the
+       endpoint took eight trims, and the 15 decision rounds took 66 trims and 66 of their 88 minutes.
+     - medium
+     - An endpoint gets at most three trims a round: the estimate's culprits, charging only the moves of the
+       latest batch; then every move on its traced worst paths; then every move associated with it. A trim that
+       finds nothing to revert falls to the next.
+     - ``test_spec_trim_schedule.py`` (pass; four of its six tests fail on the engine before the change); no
+       full-size pass has run with it (open)
+   * - S10
+     - After routing, a pin over its slew, capacitance or fanout limit on a net that holds flavor edits alone had
+       no repair: there was no geometric edit to revert, so it counted as unresolved and sent the pass to the
+       fallback. A geometric edit reverted for a limit was reported as ``no_slack``.
+     - medium
+     - Every flavor edit on the net of such a pin gets its start flavor back without routing, if admission takes
+       the restore; a refused restore leaves the pin unresolved. A revert for a limit is reported with the limit
+       as its reason.
+     - ``test_spec_limit_repairs.py`` (pass; seven of its nine tests fail on the code before the change)
+   * - S11
+     - The full-size pass's controller held 8.8 GB in the fallback, where the first pass's engine stayed alive
+       beside the second, and the kernel stopped it on a machine shared with other runs.
+     - medium
+     - The routed pass returns only what the fallback needs, so the first engine is freed before the fallback
+       builds its own.
+     - ``test_fallback_memory.py`` (pass; its first test fails on the code before the change); the controller's
+       peak at full size has not been measured with it (open)

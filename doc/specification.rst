@@ -101,6 +101,7 @@ expands an environment variable (``$FLOW_HOME``, ``$PDK_ROOT``). An unknown key 
    macro = 10.0
    hold = 5.0
    setup_keep = 0.0                     # raises every setup floor above max(WNS0, 0)
+   merged_limit = 0.10                  # optional, a fraction, default 0: see the margins
    null_spread = "../runs/cpu_core/null_spread.json"   # optional; without it route is used
 
    [route]
@@ -276,7 +277,17 @@ margin                    applies to                    value     basis
 null-edit spread          unedited endpoints after      measured  the start database rerouted over the same nets
                           routing, and the bars                   with no edit and judged; the largest change of
                                                                   WNS and of TNS in each scene
+``merged_limit``          slew and capacitance limits   10%       the merged-net estimate put one full-size pin
+                          of every pin on a net that              1.9 ps under the 320 ps slew limit that routed
+                          a removal merged and that               14.6 ps over it, 5% of the limit; the stock
+                          is not routed yet                       flow's repair keeps 10% of every limit
 ========================  ============================  ========  ================================================
+
+``merged_limit`` is a fraction, not a time. After a batch is applied, a pin on the merged net of a removal made
+since the last routing round counts as over its slew or capacitance limit above ``(1 - merged_limit)`` times the
+limit, and a pin that was above that level before the batch may not get worse. The decision estimate is not held to
+it, so such a removal is admitted and then taken back by a trim, with ``max_slew`` or ``max_capacitance`` as its
+reason. Once the net is routed and extracted, the full limit applies.
 
 The timer margin is measured with ``strathspey survey CONFIG --out DIR --judge START/report.json``, on a judge run
 whose input hashes include the start database. The worker scene ``func_SS`` is the judge's ``func/SS``, and a worker

@@ -44,6 +44,7 @@ class Settings:
     macro: float = 10.0
     hold: float = 5.0
     setup_keep: float = 0.0
+    merged_limit: float = 0.0
     derate_cell: float = 0.05
     derate_single_view: float = 0.10
     dont_touch: tuple = ()
@@ -59,7 +60,8 @@ class Settings:
         scenes = [(f"{name(mode)}_{name(corner)}", name(corner)) for mode, corner in config.scenes]
         return cls(scenes=scenes, typical_corner=name(config.typical_corner), timer=config.margins.timer,
                    route=config.margins.route, macro=config.margins.macro, hold=config.margins.hold,
-                   setup_keep=config.margins.setup_keep, derate_cell=config.derate.cell,
+                   setup_keep=config.margins.setup_keep, merged_limit=config.margins.merged_limit,
+                   derate_cell=config.derate.cell,
                    derate_single_view=config.derate.single_view, dont_touch=tuple(config.cells.dont_touch),
                    fill=tuple(config.cells.fill), tap=tuple(config.cells.tap),
                    dont_use=tuple(config.cells.dont_use))
@@ -613,6 +615,7 @@ class Engine:
         """
         reference = reference or self.graphs
         netlist, settings = self.netlist, self.settings
+        merged = self._unrouted_merged_pins()
         broken = []
         for scene, _ in settings.scenes:
             timing, graph = timings[scene], reference[scene]
@@ -638,6 +641,11 @@ class Engine:
                     ("max_capacitance", 8, 9, graph.cap, graph.cap_limit),
                     ("max_fanout", 10, 11, graph.fanout, graph.fanout_limit)):
                 value, limit = columns[row], columns[limit_row]
+                if check != "max_fanout" and merged.any():
+                    # A merged net is timed on an estimate until it is routed, so its pins keep a margin
+                    # below their slew and capacitance limits.
+                    keep = np.where(merged, 1.0 - settings.merged_limit, 1.0)
+                    limit, before_limit = limit * keep, before_limit * keep
                 with np.errstate(invalid="ignore"):
                     over = present & np.isfinite(value) & ~np.isnan(limit) & (value > limit)
                     # A pin already over its limit at the reference may stay there but not get worse. The
@@ -648,6 +656,23 @@ class Engine:
                 for pin in np.flatnonzero(over).tolist():
                     broken.append(Broken(scene, netlist.paths[pin], check, float(value[pin]), float(allowed[pin])))
         return broken
+
+    def _unrouted_merged_pins(self):
+        """Mask of the pins on nets that a removal since the last routing round merged, where
+        margins.merged_limit applies (all False without that margin)."""
+        netlist = self.netlist
+        mask = np.zeros(len(netlist), dtype=bool)
+        if self.settings.merged_limit <= 0.0:
+            return mask
+        for move in self.pending:
+            if move.kind != "remove" or move.removed is None or move.instance in netlist.master:
+                continue
+            net = move.removed.input_net
+            for path in [netlist.driver.get(net)] + list(netlist.loads.get(net, ())):
+                pin = netlist.index.get(path) if path else None
+                if pin is not None:
+                    mask[pin] = True
+        return mask
 
     def _associations(self, moves, every_driver=False):
         """Pin index -> moves whose edit reaches the pin's fan-out cone: own pins and the drivers of the
