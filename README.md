@@ -75,18 +75,22 @@ brought up to date at the commit that contains it.
 - `check`, `recover`, `replay`, `survey`, `reroute`, `spread`, `compare` and `figures` exist. Every bad-input case
   of the specification's table has a test that sees it fail on a broken copy of the tiny inputs, and no command
   deletes or overwrites its own inputs.
-- Unit tests: 550 pass on this machine at commit 34fb425 (`python3 -m pytest tests/unit`, 11 minutes 47 s with the
-  fixture built, on a shared machine), among them the tests named in `doc/design_review.rst` for findings R1, R2,
-  R3, R5, R6, R7 and cases S1 to S7.
+- Unit tests: 601 pass at commit 2401dd2 (CI's unit step in a rehearsal of `.ci/run` on this machine, 19 minutes
+  33 s beside the full-size flow), among them the tests named in `doc/design_review.rst` for findings R1, R2, R3,
+  R5, R6, R7 and cases S1 to S11.
+- After routing, a pin over its limit on a net that holds flavor edits alone gets its start flavors back without
+  routing, and a geometric edit reverted for a limit reports the limit as its reason
+  (`test_spec_limit_repairs.py`). The fallback starts after the first engine is freed (`test_fallback_memory.py`).
+- An endpoint gets at most three trims in a round (`test_spec_trim_schedule.py`). On the reduced core the decision
+  rounds took 13 minutes instead of 23 (`runs/cpu_core_small/trim_schedule.md`, a pass whose files were lost).
 - Routing rounds make flavor swaps in place, so the detailed router keeps every wire that no geometric edit
   destroyed. On the reduced core the round took 20 minutes instead of 29 and changed 162 nets instead of 2,725, the
   judge passed all 15 timing, layout and equivalence checks on the output (run cpu_core_small-output of pass6),
   and compare found all four bars met with leakage -37.8% (`runs/cpu_core_small/incremental_route.md`, commit
   eaca03a).
-- CI's steps after the flow were rehearsed on the reduced start that CI builds: both passes finished in about 62
-  minutes side by side on a loaded machine, their change lists were equal and the judge passed the output
-  (`runs/ci/rehearsal.md`, commit ff2a95a). A third pass with the code of commit 31ab2d9 took 52 minutes and gave
-  the same change list.
+- `.ci/run` was rehearsed with CI=true and an empty HOME in a fresh clone of commit 2401dd2 on this machine: all
+  ten steps passed in 7,240 s beside the full-size runs, both reduced passes gave the same change list, and the
+  judge passed all 15 timing, layout and equivalence checks on the output (`runs/ci/rehearsal.md`).
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught and both clean references pass
   (`tests/faults/run.py --jobs 3`, commit 39afd67, 22 minutes): F001 to F003 in the tool by the unit tests, F004
   and F005 in the constraints by the judge's exceptions and sdc checks on the reduced start.
@@ -104,15 +108,17 @@ brought up to date at the commit that contains it.
 | null-edit reroute | `reroute --from` destroys every net that the pass's routing round changed. Before flavor swaps were made in place that was 2,725 nets on the reduced core for 151 rerouted, and the recorded reduced spread (1.79 ps) comes from that null edit, so it is an upper estimate there. At full size the null edit rerouted the 690 nets of the pass's round, and rerouting alone cost func/SS 1.18 ps of setup WNS |
 | reduced block size | 16,733 cells after synthesis, not a few thousand. XLEN, registers and ways are reduced, but the 32-bit multiplier, pipeline and FIFOs remain. The RTL is shared with the frozen baseline, so a smaller configuration must come as new parameters without changing what the full core synthesizes. CI therefore takes far longer than its 20-minute aim |
 | CI's reduced start | CI builds the reduced start with the 10% slew and capacitance margin of the committed flow. That start passes the judge's 19 timing, layout and logic checks (run cpu_core_small-new-start), and the rehearsed passes ran on it with the judge passing their output; the recorded leakage figures of the reduced core come from the start built before the margin |
-| CI time | about two hours, six times the 20-minute aim: the last CI run took 2,588 s for the flow and 971 s for the faults, and the rehearsed passes 3,703 and 3,717 s side by side (`runs/ci/rehearsal.md`). The time-outs of the longest chain (flow, parasitics, a pass, the faults) add up to 170 minutes |
+| CI time | about 132 minutes, over six times the 20-minute aim: in the rehearsal at commit 2401dd2 the reduced flow took about 47 minutes, each reduced pass 62 (14 of decision rounds, 31 of routing) and the faults 22, on a machine shared with the full-size runs (`runs/ci/rehearsal.md`). The time-outs of the longest chain (flow, parasitics, a pass, the faults) add up to 170 minutes |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds. They passed on the output of the reduced pass6 (`runs/cpu_core/decks.md`) and earlier on run cpu_core_small-r2. The ASAP7 DRC samples 36 windows and LVS extracts no devices |
 | baseline, DRC and LVS | DRC (36 of 169 windows) and LVS passed on the baseline (`runs/cpu_core/decks.md`); other windows were not drawn, and no full-size pass output has been checked |
 | tool leakage sum | the tool's Liberty sum at TT reads 12% above the judge's state-weighted leakage on the baseline (100.1 against 89.0 uW); decisions use the tool's figures, the bar the judge's |
 | report slack for WNS0 < 0 | `slack_ps` shows the raw slack, not the slack above floor, when a scene starts with negative WNS |
-| merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch holds no margin on merged nets, so such a removal is left to the post-route check (commit 9028613). Neither has run at full size |
+| merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch now keeps the pins of a merged net that is not yet routed 10% under their slew and capacitance limits (`margins.merged_limit`, commit 2401dd2), and the post-route check reverts the geometric edits on a net over its limit (commit 9028613). The margin is sized from that one net, not measured over many |
 | flow log noise | both flow configurations print `expr: syntax error` several hundred times where make evaluates the setup margin with an empty period; the repair steps read the right margin (214 ps), but the cause was not traced |
 | `make tiny` | takes about 12.5 minutes on 4 cores, not a few minutes |
 | coverage and mutants | not pursued on the test blocks, listed in `signoff/pending` |
-| post-route limit reverts | a geometric edit reverted for a pin over its limit after routing is reported as `no_slack`, not with the limit's reason, and a pin over its limit whose net holds only flavor edits is unresolved and sends the pass to the fallback, although taking a flavor back needs no routing |
+| post-route flavor restores | a pin over its limit on a net with flavor edits alone gets every flavor edit on the net back, the loads' included, where the driver's alone may do. A restore that would leave an endpoint exactly at its start slack is refused, and the pin then counts as unresolved. The final flavor round may take a restored cell's flavor step again, since nothing marks it |
+| trims per endpoint | the limit of three trims counts per endpoint, scene and round. An endpoint broken at several scenes, or again after its third trim, can take more, and the whole batch is taken back when no move is linked to what broke |
+| admission estimate for removals | the decision estimate of a removal's merged net still reads short of the worker's timing (about 230 ps by a hand reckoning against the worker's 346 ps at the worst full-size pin, `runs/cpu_core/merged_net.md`), so such removals are admitted and then trimmed. The resistance of a net's path is taken as 2T/C, which lay between 0.49 and 1.99 times the extracted figure |
 | pass memory | the controller held 8.8 GB at full size in the fallback, which keeps the first engine alive beside the second; with six workers of 1.5 GB and another router beside it the machine ran out of memory |
 | cpu_core behaviour | a bus reset drops up to five queued stores (documented in `doc/cpu_core.rst`); a debug single step is answered one cycle before it executes |

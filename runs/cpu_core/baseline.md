@@ -80,3 +80,21 @@ the judge's print resolution. The basis of `m_timer` is therefore 1 ps, which is
 
 `baseline_placement.png` (`python3 -m strathspey.picture`): L cells orange (10,171), R blue (28,424), SL red
 (3,577), the 12 SRAMs dark grey, fill and taps light grey.
+
+## Rebuild on a replaced machine
+
+The machine was replaced on 2026-12-21 and every build result was lost, so `make cpu_core-full` rebuilt the
+baseline from a clean build folder at commit 670695b (flow sources unchanged since 47ddee1), on 8 cores beside a CI
+rehearsal. It took synth 274 s, floorplan 221 s, place 908 s, tree 382 s, bus step 127 s, route 5,136 s, finish
+282 s and GDS 13 s, 1 h 52 min in all. The database and both netlists are identical to run s10's:
+
+| output | SHA-256 (first 16 digits) |
+|---|---|
+| `6_final.odb` | 55d9bdbe0f5dbc1b (same) |
+| `6_final.v` | d94c6e960cd14303 (same) |
+| `1_2_yosys.v` | e3aaa0ad69aedb45 (same) |
+| `6_final.gds` | cb2b4b7e60aeca5d (differs; a second stream of the same database differs from this one in 840 bytes from byte 20 on, where the GDS records hold their write time) |
+
+`make cpu_core-full-judge-start` on the rebuilt baseline (signoff 1.6d, 4 cores, commit 2401dd2) passed the same
+19 checks in 11 minutes, with the figures of run s10 to the last digit printed (`setup_slack_ns=0.11068
+hold_slack_ns=0.016639 cell_area_um2=5530.9`, standard-cell leakage at TT 89,002.8 nW).
