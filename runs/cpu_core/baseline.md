@@ -98,3 +98,6 @@ rehearsal. It took synth 274 s, floorplan 221 s, place 908 s, tree 382 s, bus st
 `make cpu_core-full-judge-start` on the rebuilt baseline (signoff 1.6d, 4 cores, commit 2401dd2) passed the same
 19 checks in 11 minutes, with the figures of run s10 to the last digit printed (`setup_slack_ns=0.11068
 hold_slack_ns=0.016639 cell_area_um2=5530.9`, standard-cell leakage at TT 89,002.8 nW).
+`make cpu_core-full-survey` then gave the flavor mix and headroom above unchanged (9,435 of 9,666 flavor steps fit
+alone, 75.9%) and the same timer margin: 5,800 setup and 5,779 hold endpoints matched in every scene, largest
+difference 0.0005 ps, basis 1 ps (6 min 44 s).
