@@ -217,3 +217,15 @@ that covers it exists and passes.
        builds its own.
      - ``test_fallback_memory.py`` (pass; its first test fails on the code before the change); the controller's
        peak at full size has not been measured with it (open)
+   * - S12
+     - In the second full-size pass the same multiplier register input was held to its start slack of 110.99 ps
+       at SS, 0.31 ps above its floor, because that is lower than its floor plus the timer margin. Routing took
+       0.43 ps from it. Admission refused every faster flavor on its path, the two downsizes in its cone were
+       reverted, and after the second routing round it had lost another 0.06 ps, so the pass fell back. An
+       edited endpoint had no allowance for what rerouting alone moves, which the null edit measured at 1.18 ps.
+     - high
+     - Where ``margins.null_spread`` gives a measured spread, an edited endpoint may fall below its setup level
+       by the scene's spread after routing. Without a measured spread it keeps its level, and hold keeps its
+       level in every case.
+     - ``test_spec_edited_spread.py`` (pass; six of its eleven cases fail without the allowance); the full-size
+       pass of ``runs/cpu_core/full_pass_s4.md`` shows the case; no full-size pass has run with the fix (open)

@@ -300,12 +300,17 @@ not time, an unreadable row or a scene without a matched endpoint is an input er
 
 After routing, an endpoint whose data and clock cones hold no edit (see the association of edits below) is held to
 its setup floor less the scene's null-edit spread and to a hold slack of at least zero. An edited endpoint is held
-to its floor plus the timer margin, or to its start slack where that is lower. The macro and router margins hold
-moves back from estimates in the decision rounds and the final flavor round, but once the layout is routed and
-extracted the workers time it with the judge's own derates, the single-view derate included, so only the timer
-margin stands between their slack and the judge's. On the reduced core, two register inputs fed from an SRAM sat
-at 12.7 and 13.7 ps after routing, far above their floor of 3.25 ps, and were still sent to a second routing round
-and then to the fallback because the macro margin asked for 14.15 ps.
+to its floor plus the timer margin, or to its start slack where that is lower. Where ``margins.null_spread`` names a
+measured spread, an edited endpoint may also fall below that setup level by the scene's spread, because rerouting
+alone moves its slack by as much. On the full-size core a multiplier register input held to its start slack of
+110.99 ps lost 0.43 ps in the first routing round and another 0.06 ps after the two downsizes in its cone were
+reverted, so no revert could repair it. Without a measured spread an edited endpoint keeps its level, since the
+router margin that stands in for the spread is an estimate, and hold keeps its level in every case. The macro and
+router margins hold moves back from estimates in the decision rounds and the final flavor round, but once the layout
+is routed and extracted the workers time it with the judge's own derates, the single-view derate included, so only
+the timer margin stands between their slack and the judge's. On the reduced core, two register inputs fed from an
+SRAM sat at 12.7 and 13.7 ps after routing, far above their floor of 3.25 ps, and were still sent to a second
+routing round and then to the fallback because the macro margin asked for 14.15 ps.
 
 Null-edit spread
 ^^^^^^^^^^^^^^^^

@@ -102,6 +102,13 @@ cpu_core-full-judge-output: cpu_core-full-pass
 	$(PYTHON) tests/cases/cpu_core/flow/stream_gds.py --odb $(FULL_PASS)/final.odb --out $(FULL_PASS)/final.gds --top cpu_core
 	$(call cpu_core_full_judge,output,$(FULL_PASS)/final.odb,$(FULL_PASS)/final.gds)
 
+# The null-edit spread that margins.null_spread of the full configuration names, from the judge on the start
+# and on the null edit. The committed file was written by this target.
+FULL_SPREAD := runs/cpu_core/null_spread.json
+.PHONY: cpu_core-full-spread
+cpu_core-full-spread:
+	$(PYTHON) -m strathspey spread $(FULL_JUDGE)-start/report.json $(FULL_JUDGE)-null/report.json --out $(FULL_SPREAD)
+
 cpu_core-full-compare:
 	$(PYTHON) -m strathspey compare $(FULL_JUDGE)-start/report.json $(FULL_JUDGE)-output/report.json \
 	    --spread $(FULL_JUDGE)-null/report.json

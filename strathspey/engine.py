@@ -919,8 +919,9 @@ class Engine:
         """Endpoints under their floors after routing, each marked edited or not.
 
         An edited endpoint (an edit in its data or clock cone, or an edit that changed a net whose
-        driver is in the cone) keeps its floor with the timer margin. An unedited one may lose the
-        scene's null-edit spread in setup and must keep hold slack of at least zero.
+        driver is in the cone) keeps its floor with the timer margin, less the scene's measured
+        null-edit spread in setup. An unedited one may lose the scene's null-edit spread (or the
+        router margin without a measured one) in setup and must keep hold slack of at least zero.
 
         The macro and router margins hold moves back from estimates. After routing the workers time
         the extracted layout with the judge's derates, single-view derate included, so only the timer
@@ -954,6 +955,11 @@ class Engine:
                     if not edited:
                         required = (min(setup_required, self.floors.setup[scene][pin] - allowance)
                                     if check == "setup" else min(required, 0.0))
+                        if value >= required - SLACK_TOLERANCE:
+                            continue
+                    elif check == "setup" and spread is not None and scene in spread:
+                        # rerouting alone moves an edited endpoint as much as an unedited one
+                        required = setup_required - spread[scene]
                         if value >= required - SLACK_TOLERANCE:
                             continue
                     broken.append(Broken(scene, path, check, value, required, edited))

@@ -208,10 +208,10 @@ def test_edited_sram_endpoint_under_the_macro_margin_is_kept(routed, endpoint, c
 @SRAM_ENDPOINTS
 @CHECKS
 def test_edited_sram_endpoint_under_floor_plus_timer_is_broken(routed, endpoint, check_name, scene):
-    # Above the floor itself, but 0.5 ps short of the floor plus the timer margin
+    # Above the floor itself, but 0.5 ps short of the floor plus the timer margin, with no measured spread
     engine, scenes = routed
     value = FLOORS[check_name] + 0.5
-    broken = moved_to(engine, scenes, scene, endpoint, check_name, value)
+    broken = moved_to(engine, scenes, scene, endpoint, check_name, value, spread=None)
     assert found(broken, endpoint) == [(scene, check_name, True)]
     item = next(item for item in broken if item.pin == endpoint)
     assert item.value == pytest.approx(value, abs=1e-3)
@@ -221,9 +221,9 @@ def test_edited_sram_endpoint_under_floor_plus_timer_is_broken(routed, endpoint,
 @pytest.mark.parametrize("value, broken_here", [(3.45, False), (3.2, True)], ids=["kept", "broken"])
 def test_edited_endpoint_below_floor_plus_timer_at_start_keeps_its_start_slack(routed, value, broken_here):
     # sd_capture started at 3.5 ps, under its floor of 3 ps plus the timer margin, and counts as edited
-    # through the downsize on its driver's net
+    # through the downsize on its driver's net; no measured spread
     engine, scenes = routed
-    broken = moved_to(engine, scenes, "func_SS", "sd_capture/D", "setup", value)
+    broken = moved_to(engine, scenes, "func_SS", "sd_capture/D", "setup", value, spread=None)
     assert found(broken, "sd_capture/D") == ([("func_SS", "setup", True)] if broken_here else [])
     if broken_here:
         item = next(item for item in broken if item.pin == "sd_capture/D")
