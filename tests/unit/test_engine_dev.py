@@ -518,9 +518,9 @@ def test_post_route_repairs(kit):
     # hold c back as if the router had reverted it, so out3 is unedited
     engine.revert([move for move in moves if move.instance == "c"])
     block.instances["a"] = ("INVx1_ASAP7_75t_L", *block.instances["a"][1:])
-    # after routing both endpoints drop below their floors
+    # after routing both endpoints drop below their floors by more than the spread
     after = block.timing(block.design(), {"out": (0.5, 500.0), "out3": (-3.0, 500.0), "out2": (0.0, 500.0)})
-    broken = engine.post_route_check({"func_TT": after}, spread={"func_TT": 2.0})
+    broken = engine.post_route_check({"func_TT": after}, spread={"func_TT": 0.25})
     found = {(item.pin, item.check, item.edited) for item in broken}
     assert found == {("out", "setup", True), ("out3", "setup", False)}
     repair = engine.repair(broken)
