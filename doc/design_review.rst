@@ -173,8 +173,9 @@ that covers it exists and passes.
        endpoint on its path, and falls to geometric reverts for the rest.
      - ``test_spec_repair_admission.py`` (pass; seven of its tests fail on the engine before the fix and two more
        on the engine before shared credit); the
-       full-size pass of ``runs/cpu_core/full_pass.md`` shows the case; no full-size pass has run with the fix
-       (open)
+       full-size pass of ``runs/cpu_core/full_pass.md`` shows the case; in the pass of
+       ``runs/cpu_core/full_pass_s4.md`` admission again refused the flavors and the repair reverted the two
+       downsizes in the endpoint's cone (done; case S12 followed)
    * - S8
      - The same routed database had 83 pins over the 320 ps slew limit at SS, on nets left by removed buffers with
        up to 28 loads. The post-route check looked at endpoints only, so the pass would have found them only at
@@ -188,8 +189,9 @@ that covers it exists and passes.
        (``test_merged_net_tiny.py``, ``runs/cpu_core/merged_net.md``), and one of the three nets is still
        estimated under the limit. The check after a batch therefore keeps every pin of a merged net that is not
        yet routed 10% under its slew and capacitance limits (``margins.merged_limit``,
-       ``test_spec_merged_limit.py``, eleven of its 28 cases fail without the margin) (open until a full-size
-       pass has run with it)
+       ``test_spec_merged_limit.py``, eleven of its 28 cases fail without the margin). The pass of
+       ``runs/cpu_core/full_pass_s4.md`` had no pin over a limit after either routing round, and the judge found
+       none on its routed database (done)
    * - S9
      - In round 4 of the full-size pass one multiplier register input lost 5.8 ps through side inputs of its worst
        path. Each trim after a failed estimate doubled its reverts (3, 2, 4, 9, 17, 34 and 67 moves), so the
@@ -198,8 +200,8 @@ that covers it exists and passes.
      - An endpoint gets at most three trims a round: the estimate's culprits, charging only the moves of the
        latest batch; then every move on its traced worst paths; then every move associated with it. A trim that
        finds nothing to revert falls to the next.
-     - ``test_spec_trim_schedule.py`` (pass; four of its six tests fail on the engine before the change); no
-       full-size pass has run with it (open)
+     - ``test_spec_trim_schedule.py`` (pass; four of its six tests fail on the engine before the change); the
+       pass of ``runs/cpu_core/full_pass_s4.md`` took 19 trims and 44 minutes in its 15 rounds (done)
    * - S10
      - After routing, a pin over its slew, capacitance or fanout limit on a net that holds flavor edits alone had
        no repair: there was no geometric edit to revert, so it counted as unresolved and sent the pass to the
@@ -215,8 +217,8 @@ that covers it exists and passes.
      - medium
      - The routed pass returns only what the fallback needs, so the first engine is freed before the fallback
        builds its own.
-     - ``test_fallback_memory.py`` (pass; its first test fails on the code before the change); the controller's
-       peak at full size has not been measured with it (open)
+     - ``test_fallback_memory.py`` (pass; its first test fails on the code before the change); in the pass of
+       ``runs/cpu_core/full_pass_s4.md`` the controller fell from 5.7 to 2.7 GB when its fallback began (done)
    * - S12
      - In the second full-size pass the same multiplier register input was held to its start slack of 110.99 ps
        at SS, 0.31 ps above its floor, because that is lower than its floor plus the timer margin. Routing took
