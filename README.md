@@ -69,6 +69,7 @@ brought up to date at the commit that contains it.
   compare` against the start and the null edit (run cpu_core-null) finds all four bars met: standard-cell leakage
   at TT from 89,002.8 to 47,023.8 nW (-47.2%), setup WNS and TNS no worse in any scene beyond the null-edit spread
   (func/SS +0.41 ps, bus -0.03 ps at most), no hold, slew or capacitance violation, area unchanged at 5,530.9 um².
+  Its change list replays to the same netlist in 4 minutes.
 - The baseline rebuilt on a replaced machine is identical to run s10 (database and netlists, same SHA-256), and the
   judge and the survey repeat its figures (`runs/cpu_core/baseline.md`).
 - The timer margin's basis is measured on the baseline: the workers and the judge agree to 0.0005 ps on 5,800
@@ -118,7 +119,6 @@ brought up to date at the commit that contains it.
 | CI time | about 132 minutes, over six times the 20-minute aim: in the rehearsal at commit 2401dd2 the reduced flow took about 47 minutes, each reduced pass 62 (14 of decision rounds, 31 of routing) and the faults 22, on a machine shared with the full-size runs (`runs/ci/rehearsal.md`). The time-outs of the longest chain (flow, parasitics, a pass, the faults) add up to 170 minutes |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds. They passed on the output of the reduced pass6 (`runs/cpu_core/decks.md`) and earlier on run cpu_core_small-r2. The ASAP7 DRC samples 36 windows and LVS extracts no devices |
 | baseline, DRC and LVS | DRC (36 of 169 windows) and LVS passed on the baseline (`runs/cpu_core/decks.md`); other windows were not drawn, and DRC and LVS were not run on the full-size pass output, its routed databases or its null edit |
-| full-size change list | the change list of run full-s4 was not replayed in full before this record; see `runs/cpu_core/full_pass_s4.md` for whether a replay ran |
 | tool leakage sum | the tool's Liberty sum at TT reads 12% above the judge's state-weighted leakage on the baseline (100.1 against 89.0 uW); decisions use the tool's figures, the bar the judge's |
 | report slack for WNS0 < 0 | `slack_ps` shows the raw slack, not the slack above floor, when a scene starts with negative WNS |
 | merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch now keeps the pins of a merged net that is not yet routed 10% under their slew and capacitance limits (`margins.merged_limit`, commit 2401dd2), and the post-route check reverts the geometric edits on a net over its limit (commit 9028613). The margin is sized from that one net, not measured over many |

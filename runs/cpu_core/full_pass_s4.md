@@ -93,6 +93,13 @@ A sampler read the controller's and its process tree's resident memory every 20 
 whole tree peaked at 37.7 GB at the end of routing round 2, when the router (14.4 GB) and the six workers and
 the controller were all resident, so a full-size pass needs most of this 47 GB machine to itself.
 
+## Replay
+
+`strathspey replay build/cpu_core/full/pass/changes.tcl --config tests/cases/cpu_core/strathspey_full.toml` (the
+configuration of commit 2401dd2, whose hash the change list carries) applied the 6,263 swaps of its 6,268 lines to
+the start in 4 minutes 20 s. Its netlist is identical to the pass's `final.v`, its DEF is identical apart from
+comment and date lines, and its router check and `check_placement` were clean.
+
 ## Judge and bars
 
 The judge (`signoff run --only timing,layout,logic`, signoff 1.6d) ran on the start (run cpu_core-start), on the
