@@ -97,8 +97,8 @@ the controller were all resident, so a full-size pass needs most of this 47 GB m
 
 `strathspey replay build/cpu_core/full/pass/changes.tcl --config tests/cases/cpu_core/strathspey_full.toml` (the
 configuration of commit 2401dd2, whose hash the change list carries) applied the 6,263 swaps of its 6,268 lines to
-the start in 4 minutes 20 s. Its netlist is identical to the pass's `final.v`, its DEF is identical apart from
-comment and date lines, and its router check and `check_placement` were clean.
+the start in 4 minutes 20 s. Its netlist and DEF are identical to the pass's `final.v` and `final.def`, and its
+router check and `check_placement` were clean.
 
 ## Judge and bars
 
