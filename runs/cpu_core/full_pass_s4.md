@@ -2,8 +2,8 @@
 
 The pass ran `make cpu_core-full-pass` on the rebuilt baseline (identical to run s10, `runs/cpu_core/baseline.md`)
 with the code of commit 2401dd2 and `tests/cases/cpu_core/strathspey_full.toml` (8 router threads, 15 rounds, two
-routing rounds, `merged_limit` 0.10). It shared the machine with a CI rehearsal until 15:37 and with the judge
-and survey on the start until 15:32. Against the first pass (`runs/cpu_core/full_pass.md`, run full-s3) it has the
+routing rounds, `merged_limit` 0.10). It shared the machine with a CI rehearsal until 15:11 and with the judge
+and survey on the start until about 15:30. Against the first pass (`runs/cpu_core/full_pass.md`, run full-s3) it has the
 trim schedule with at most three trims per endpoint, the repair that reverts geometric edits when admission
 refuses its flavors, the limit repairs after routing, the merged-net estimate through the input wire and the
 margin on merged nets.
@@ -40,7 +40,7 @@ The decision rounds took 44 minutes instead of 89. They admitted 9,757 moves and
 The second trim of round 2 took back 427 moves for a single endpoint, and the two trims of round 4 took back 192
 and 121. The schedule bounds the number of trims but not their size.
 
-Routing round 1 took 6,365 edits: 5,806 swaps made in place, 443 downsizes legalized without moving a cell and 116
+Routing round 1 took 6,365 edits: 5,806 swaps made in place, 443 size changes legalized without moving a cell and 116
 buffer removals. It destroyed the wires of 635 nets, and the detailed router (33 minutes, 14.4 GB peak) changed 701
 nets and left no marker, open or unrouted net. No pin was over a slew, capacitance or fanout limit after it, where
 the first pass's routed database had 83 pins over the slew limit on three merged nets.
@@ -60,8 +60,8 @@ TT, 0.26 at FF), where the first pass had it 0.83 ps under. Its level is its sta
 lower than its floor plus the timer margin. Admission refused every faster flavor on its path, so the repair
 reverted the two downsizes in its cone (`_66294_` back to AND3x4, `place3529` back to BUFx5). The second routing
 round legalized those two cells, destroyed 6 nets and changed 39, and took 31 minutes, since the detailed router
-visits the whole die in its first iterations. The endpoint then lost another 0.06 ps (110.50 ps), so the loss
-was not caused by the downsizes. Rerouting alone moved func/SS setup WNS by 1.18 ps in the first pass's null edit,
+visits the whole die in its first iterations. The endpoint then lost another 0.06 ps (110.50 ps), so taking the
+downsizes back did not recover the loss. Rerouting alone moved func/SS setup WNS by 1.18 ps in the first pass's null edit,
 and an edited endpoint is held to its start slack without that allowance, so a loss of this size after routing
 cannot be repaired by geometric reverts.
 
