@@ -11,7 +11,8 @@ Design
 ------
 
 The core runs RV64I (RV32I when ``XLEN`` is 32) in user mode, plus ``MUL`` and, at 64
-bits, ``MULW``. There are no CSRs. ``ECALL`` and ``EBREAK`` halt the core with the PC
+bits, ``MULW``, unless ``MUL_STAGES`` is 0. That configuration has no multiplier, and a
+multiply is an unknown instruction. There are no CSRs. ``ECALL`` and ``EBREAK`` halt the core with the PC
 on the next instruction, and any other instruction that it does not know halts it
 with the PC on that instruction. After a core reset it starts fetching at address 0.
 
@@ -73,19 +74,24 @@ module              contents
 Parameters
 ----------
 
-============== ====== ======= ==================================================
-parameter      full   reduced meaning
-============== ====== ======= ==================================================
-``XLEN``       64     32      register and bus word width
-``NREG``       32     16      registers (register numbers are taken modulo NREG)
-``WAYS``       2      1       ways of each cache
-``SETS``       64     64      sets of each cache
-``LINE_WORDS`` 4      4       words of ``XLEN`` bits in a line
-``MUL_STAGES`` 3      3       multiplier stages
-============== ====== ======= ==================================================
+===================== ====== ======= ==================================================
+parameter             full   reduced meaning
+===================== ====== ======= ==================================================
+``XLEN``              64     32      register and bus word width
+``NREG``              32     4       registers (register numbers are taken modulo NREG)
+``WAYS``              2      1       ways of each cache
+``SETS``              64     64      sets of each cache
+``LINE_WORDS``        4      4       words of ``XLEN`` bits in a line
+``MUL_STAGES``        3      0       multiplier stages, 0 for none
+``REQUEST_FIFO_BITS`` 2      1       log2 of the request FIFO's depth
+===================== ====== ======= ==================================================
 
 The SRAMs fix ``SETS * LINE_WORDS`` at 256. The full block has 12 SRAMs and the
-reduced one 4.
+reduced one 4. The reduced block keeps the 32-bit datapath, both caches with their
+SRAMs, the three clocks with every crossing and both clocking modes, and leaves out
+the multiplier, most registers and half the request FIFO. It synthesizes to about
+9,900 cells against 42,700 for the full block. Its programs can use ``x0`` to
+``x3`` only.
 
 Ports
 -----
@@ -194,8 +200,8 @@ core        The pipeline, both caches (valid bits), the memory port and the core
             from the bus and dropped. ``dbg_req_ready`` is low during the reset, and a debug
             request that was open is answered with zero so that the debugger never waits.
 bus         ``bus_req_valid`` drops at once and bus responses are ignored. Both FIFOs are
-            emptied, so queued requests are lost (at most five: four in the request FIFO
-            and one in the output register). The bus outside is expected to drop an open read
+            emptied, so queued requests are lost (at most the request FIFO's depth and one
+            in the output register, five in the full block). The bus outside is expected to drop an open read
             with the same reset. A line read that was lost is sent again, so fetches and
             loads carry on. Stores that were lost are not repeated, and software must treat
             a bus reset as a loss of memory contents. Stores issued during the reset wait.

@@ -15,9 +15,10 @@ CASE = FLOW.parent
 CONFIGS = {"small": ("config_small.mk", "cpu_core_small"), "full": ("config.mk", "cpu_core")}
 
 # Each stage: ORFS targets, the project's own files it reads, and the results that must exist after it.
+# The settings files of a configuration are its own config file, common.mk and the SDC, added below.
+SETTINGS_FILES = ["sdc/cpu_core_func.sdc", "flow/common.mk"]
 STAGES = [
-    ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"],
-     ["rtl/*.sv", "sdc/cpu_core_func.sdc", "flow/common.mk", "flow/config.mk", "flow/config_small.mk"], ["1_2_yosys.v", "1_synth.odb"]),
+    ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], ["rtl/*.sv"], ["1_2_yosys.v", "1_synth.odb"]),
     ("floorplan", ["do-floorplan"], ["flow/macro_place.tcl", "flow/rc.tcl"], ["2_floorplan.odb"]),
     ("place", ["do-place"], [], ["3_place.odb"]),
     ("cts", ["do-4_1_cts"], ["flow/pre_cts.tcl", "flow/post_cts.tcl"], ["4_1_cts.odb", "4_cts.sdc"]),
@@ -61,9 +62,15 @@ def main():
         settings["period"] = arguments.period
         make.append(f"CPU_CORE_PERIOD_PS={arguments.period}")
 
-    stamp = ""
+    settings_files = SETTINGS_FILES + [f"flow/{config}"]
+    stamp = digest("", settings_files, settings)
     redo = False
     for name, targets, inputs, outputs in STAGES:
+        if name == "floorplan":
+            # Later stages follow the netlist, so an RTL edit that synthesizes to the same netlist keeps them.
+            netlist = hashlib.sha256((results / "1_2_yosys.v").read_bytes()).hexdigest()
+            stamp = digest(netlist, settings_files, settings)
+            redo = False
         stamp = digest(stamp, inputs, settings)
         stamp_file = stamps / name
         done = stamp_file.exists() and stamp_file.read_text().strip() == stamp and all((results / one).exists() for one in outputs)

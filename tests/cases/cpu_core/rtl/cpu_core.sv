@@ -10,7 +10,8 @@ module cpu_core #(
   parameter int WAYS       = 2,
   parameter int SETS       = 64,
   parameter int LINE_WORDS = 4,
-  parameter int MUL_STAGES = 3
+  parameter int MUL_STAGES = 3,
+  parameter int REQUEST_FIFO_BITS = 2
 ) (
   input  logic              clk_core,
   input  logic              clk_bus,
@@ -268,7 +269,7 @@ module cpu_core #(
   logic                    bus_beat_room;
   logic [XLEN-1:0]         bus_beat_data;
 
-  async_fifo #(.WIDTH(REQUEST_BITS), .ADDR_BITS(2)) u_request_fifo (
+  async_fifo #(.WIDTH(REQUEST_BITS), .ADDR_BITS(REQUEST_FIFO_BITS)) u_request_fifo (
     .write_clk   (clk_cpu),
     .write_rst_n (core_bus_rst_n),
     .write_valid (request_valid),

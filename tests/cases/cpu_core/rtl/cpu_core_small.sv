@@ -30,11 +30,12 @@ module cpu_core_small (
 
   cpu_core #(
     .XLEN       (32),
-    .NREG       (16),
+    .NREG       (4),
     .WAYS       (1),
     .SETS       (64),
     .LINE_WORDS (4),
-    .MUL_STAGES (3)
+    .MUL_STAGES (0),
+    .REQUEST_FIFO_BITS (1)
   ) u_core (
     .clk_core      (clk_core),
     .clk_bus       (clk_bus),

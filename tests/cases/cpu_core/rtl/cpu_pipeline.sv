@@ -68,7 +68,7 @@ module cpu_pipeline #(
   localparam int BYTE_BITS  = $clog2(XLEN / 8);
   localparam int LINE_BITS  = BYTE_BITS + ((LINE_WORDS > 1) ? $clog2(LINE_WORDS) : 0);
   localparam logic [2:0] WIDE_SIZE = (XLEN == 64) ? 3'b011 : 3'b010;
-
+  localparam logic [6:0] FUNCT7_MUL = (MUL_STAGES > 0) ? 7'b0000001 : 7'b0000000;  // 0: a multiply is illegal
   localparam logic [6:0] OPC_LOAD = 7'b0000011, OPC_MISC = 7'b0001111, OPC_IMM = 7'b0010011,
                          OPC_AUIPC = 7'b0010111, OPC_IMM32 = 7'b0011011, OPC_STORE = 7'b0100011,
                          OPC_OP = 7'b0110011, OPC_LUI = 7'b0110111, OPC_OP32 = 7'b0111011,
@@ -369,11 +369,11 @@ module cpu_pipeline #(
         dec_mul       = funct7 == 7'b0000001;
         if (opcode == OPC_OP)
           dec_legal = funct7 == 7'd0 || funct7 == 7'b0100000 && (funct3 == 3'b000 || funct3 == 3'b101)
-                      || funct7 == 7'b0000001 && funct3 == 3'b000;
+                      || funct7 == FUNCT7_MUL && funct3 == 3'b000;
         else
           dec_legal = wide && (funct7 == 7'd0 && (funct3 == 3'b000 || funct3 == 3'b001 || funct3 == 3'b101)
                                || funct7 == 7'b0100000 && (funct3 == 3'b000 || funct3 == 3'b101)
-                               || funct7 == 7'b0000001 && funct3 == 3'b000);
+                               || funct7 == FUNCT7_MUL && funct3 == 3'b000);
       end
       OPC_MISC: dec_legal = 1'b1;
       OPC_SYSTEM: begin
@@ -552,16 +552,16 @@ module cpu_pipeline #(
   assign redirect_target = e_jump_register ? {alu_result[31:1], 1'b0} : e_pc + e_offset;
 
   //--------------------------------------------------------------------------
-  // multiplier
-
-  logic [XLEN-1:0]       product;
-  logic [MUL_STAGES-1:0] mul_advance;
+  // multiplier, removed by synthesis when MUL_STAGES is 0
+  localparam int MUL_BUILT = (MUL_STAGES > 0) ? MUL_STAGES : 1;
+  logic [XLEN-1:0]      product;
+  logic [MUL_BUILT-1:0] mul_advance;
 
   always_comb
-    for (int stage = 0; stage < MUL_STAGES; stage++)
+    for (int stage = 0; stage < MUL_BUILT; stage++)
       mul_advance[stage] = (stage < 2) ? advance : 1'b1;
 
-  multiplier #(.XLEN(XLEN), .STAGES(MUL_STAGES)) u_multiplier (
+  multiplier #(.XLEN(XLEN), .STAGES(MUL_BUILT)) u_multiplier (
     .clk       (clk),
     .advance   (mul_advance),
     .operand_a (e_a),
