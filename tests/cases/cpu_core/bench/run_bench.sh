@@ -1,17 +1,18 @@
 #!/bin/sh
 # Build and run every testbench run of one configuration with Verilator.
-# Usage: run_bench.sh [full|small] [build folder]
-# RTL_DIR points the build at another copy of the RTL (for planted faults), and
-# RUNS at a subset of the runs.
+# Usage: run_bench.sh [full|xlen32|small] [build folder]
+# RTL_DIR points the build at another copy of the RTL (for planted faults), RUNS at a
+# subset of the runs, and JOBS sets the build's parallel jobs.
 set -eu
 
 config=${1:-full}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../../.." && pwd)
 case "$config" in
-  full)  top=cpu_core_tb ;;
-  small) top=cpu_core_small_tb ;;
-  *)     echo "unknown configuration $config" >&2; exit 2 ;;
+  full)   top=cpu_core_tb ;;
+  xlen32) top=cpu_core_xlen32_tb ;;
+  small)  top=cpu_core_small_tb ;;
+  *)      echo "unknown configuration $config" >&2; exit 2 ;;
 esac
 build=${2:-$root/build/rtl/bench_$config}
 period=${PERIOD_NS:-1.0}
@@ -19,7 +20,7 @@ rtl=${RTL_DIR:-$root/tests/cases/cpu_core/rtl}
 runs=${RUNS:-"+test=program;+test=program +seed=2 +ready=15;+test=mode_bus;+test=debug;+test=reset_core;+test=reset_core +bus_clock;+test=reset_core_debug;+test=reset_bus;+test=reset_bus_stores;+test=reset_dbg"}
 
 mkdir -p "$build"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module "$top" -Mdir "$build/obj" -o "$top" \
   -I"$here" "$rtl"/*.sv "$root"/tests/cases/cpu_core/models/*.sv \
   "$here/$top.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
