@@ -301,6 +301,8 @@ def workload(xlen):
     a.fence()
     a.ecall()
 
+    a.label("stop")
+
     a.label("function")
     a.addi(9, 9, 32)
     a.add(10, 9, 9)
@@ -308,11 +310,162 @@ def workload(xlen):
     return a
 
 
+def small_workload():
+    """The program of the reduced block: 32 bits, x0 to x3 and no multiplier. It covers
+    what the full workload does as far as three free registers allow, and it ends on a
+    multiply, which must halt the core with the PC on it."""
+    a = Assembler(32)
+    way = SETS * LINE_WORDS * 4
+
+    # back-to-back bypasses, each result folded into the next, no stores yet
+    a.li(1, 0x1234567)
+    a.addi(2, 0, 7)
+    a.add(3, 1, 2)
+    a.sub(1, 3, 2)
+    a.xor(2, 1, 3)
+    a.sll(3, 1, 2)
+    a.srai(2, 3, 4)
+    a.srli(1, 3, 2)
+    a.or_(3, 1, 2)
+    a.and_(2, 3, 1)
+    a.sltu(1, 2, 3)
+    a.add(3, 3, 1)
+    a.xori(3, 3, -1)
+    a.slt(1, 3, 2)
+    a.add(2, 2, 1)
+    a.sltu(1, 3, 2)
+    a.add(2, 2, 1)
+    a.slti(1, 3, -1)
+    a.slli(1, 1, 4)
+    a.add(2, 2, 1)
+    a.sltiu(1, 3, -1)
+    a.slli(1, 1, 8)
+    a.add(2, 2, 1)
+    a.ori(1, 3, 0x70)
+    a.andi(1, 1, 0x3f0)
+    a.add(2, 2, 1)
+    a.auipc(1, 1)
+    a.add(2, 2, 1)
+    a.lui(1, 0xfedcb)
+    a.sra(3, 1, 2)
+    a.srl(1, 1, 2)
+    a.xor(1, 1, 3)
+
+    # Register numbers are taken modulo four: x5, x6 and x7 are x1, x2 and x3, and a
+    # write to x8 is a write to x0, so the x8 read right after it must give zero.
+    a.add(7, 5, 6)
+    a.addi(8, 7, 1)
+    a.add(2, 7, 8)
+    a.li(3, RESULT_BASE)
+    a.sw(1, 3, 0)
+    a.sw(2, 3, 4)
+
+    # fill an array with stores close together, so the request FIFO fills
+    a.li(1, DATA_BASE)
+    a.addi(3, 1, 16 * 4)
+    a.label("fill")
+    a.slli(2, 1, 3)
+    a.add(2, 2, 1)
+    a.sw(2, 1, 0)
+    a.xori(2, 2, 0x5a5)
+    a.sw(2, 1, 4)
+    a.addi(1, 1, 8)
+    a.bltu(1, 3, "fill")
+
+    # sum it back, each load used at once; the loop ends on the address's low bits
+    a.li(1, DATA_BASE)
+    a.addi(2, 0, 0)
+    a.label("sum")
+    a.lw(3, 1, 0)
+    a.add(2, 2, 3)
+    a.addi(1, 1, 4)
+    a.andi(3, 1, 16 * 4 - 1)
+    a.bne(3, 0, "sum")
+    a.li(3, RESULT_BASE)
+    a.sw(2, 3, 8)
+
+    # byte and halfword lanes, with negative bytes and halfwords
+    a.li(1, 0x8091a2b3)
+    a.sw(1, 3, 16)
+    a.li(2, 0x7654f0e8)
+    a.sb(2, 3, 17)
+    a.sh(2, 3, 18)
+    a.lb(1, 3, 17)
+    a.lbu(2, 3, 19)
+    a.add(1, 1, 2)
+    a.lh(2, 3, 18)
+    a.add(1, 1, 2)
+    a.lhu(2, 3, 16)
+    a.add(1, 1, 2)
+    a.lw(2, 3, 16)
+    a.add(1, 1, 2)
+    a.sw(1, 3, 20)
+
+    # three lines of one set, so each refill evicts the line before
+    a.li(1, DATA_BASE + way)
+    a.addi(2, 0, 0x55)
+    a.sw(2, 1, 0)
+    a.sw(2, 1, way + 4)
+    a.lw(3, 1, 0)
+    a.lw(2, 1, way + 4)
+    a.add(3, 3, 2)
+    a.lw(2, 1, -way)
+    a.add(3, 3, 2)
+    a.sw(3, 1, -way + 4)
+    a.lw(2, 1, -way + 4)
+    a.add(3, 3, 2)
+    a.lw(2, 1, 0)
+    a.add(3, 3, 2)
+    a.lw(2, 1, -way + 4)
+    a.add(3, 3, 2)
+    a.li(2, RESULT_BASE)
+    a.sw(3, 2, 24)
+
+    # every branch kind taken and not taken, each fall-through adding its own weight
+    a.addi(1, 0, -3)
+    a.addi(2, 0, 4)
+    a.addi(3, 0, 0)
+    cases = [(a.beq, 1, 2), (a.beq, 1, 1), (a.bne, 1, 1), (a.bne, 1, 2), (a.blt, 2, 1), (a.blt, 1, 2),
+             (a.bge, 1, 2), (a.bge, 2, 1), (a.bltu, 1, 2), (a.bltu, 2, 1), (a.bgeu, 2, 1), (a.bgeu, 1, 2)]
+    for index, (branch, left, right) in enumerate(cases):
+        branch(left, right, f"branch_{index}")
+        a.addi(3, 3, 1 << index if index < 11 else -2048)
+        a.label(f"branch_{index}")
+
+    # a call and a return
+    a.li(2, RESULT_BASE)
+    a.sw(3, 2, 28)
+    a.jal(1, "function")
+    a.add(3, 3, 2)
+    a.add(3, 3, 1)
+    a.li(2, RESULT_BASE)
+    a.sw(3, 2, 12)
+
+    # The multiply must halt the core with the PC on it; if it ran, the store after it
+    # would reach the bus and x3 would change.
+    a.addi(1, 0, 0x123)
+    a.addi(3, 0, 5)
+    a.fence()
+    a.label("stop")
+    a.mul(3, 1, 2)
+    a.sw(3, 2, 32)
+    a.ecall()
+
+    a.label("function")
+    a.xori(3, 3, 0x7f0)
+    a.slli(2, 3, 1)
+    a.jalr(0, 1, 0)
+    return a
+
+
 class Model:
-    def __init__(self, xlen, words):
+    def __init__(self, xlen, words, nreg=32, multiplier=True):
         self.xlen = xlen
+        self.nreg = nreg
+        self.multiplier = multiplier
         self.mask = (1 << xlen) - 1
-        self.registers = [0] * 32
+        self.registers = [0] * nreg
+        self.written = set()
         self.memory = bytearray(0x4000)
         for index, word in enumerate(words):
             self.memory[4 * index:4 * index + 4] = word.to_bytes(4, "little")
@@ -340,16 +493,17 @@ class Model:
             if not self.step():
                 return
             self.successors.setdefault(pc, set()).add(self.pc)
-        raise RuntimeError("program did not reach ecall")
+        raise RuntimeError("program did not stop")
 
     def step(self):
         instruction = self.read(self.pc, 4)
         opcode = instruction & 0x7f
         rd = bits(instruction, 11, 7)
         funct3 = bits(instruction, 14, 12)
-        rs1 = self.registers[bits(instruction, 19, 15)]
-        rs2 = self.registers[bits(instruction, 24, 20)]
+        rs1 = self.registers[bits(instruction, 19, 15) % self.nreg]
+        rs2 = self.registers[bits(instruction, 24, 20) % self.nreg]
         funct7 = bits(instruction, 31, 25)
+        multiply = opcode in (OPCODES["op"], OPCODES["op32"]) and funct7 == 1
         imm_i = sign(bits(instruction, 31, 20), 12)
         imm_s = sign(bits(instruction, 31, 25) << 5 | bits(instruction, 11, 7), 12)
         imm_b = sign(bits(instruction, 31, 31) << 12 | bits(instruction, 7, 7) << 11
@@ -364,6 +518,9 @@ class Model:
         def word(value):
             return sign(value, 32) & self.mask
 
+        # Without a multiplier a multiply is unknown, and the core halts with the PC on it.
+        if multiply and not self.multiplier:
+            return False
         if opcode == OPCODES["lui"]:
             result = imm_u
         elif opcode == OPCODES["auipc"]:
@@ -423,18 +580,23 @@ class Model:
             self.pc = next_pc
             return False
         else:
-            raise ValueError(f"unknown instruction {instruction:08x} at {self.pc:x}")
-        if result is not None and rd:
-            self.registers[rd] = result & self.mask
+            return False
+        if result is not None and rd % self.nreg:
+            self.registers[rd % self.nreg] = result & self.mask
+            self.written.add(rd % self.nreg)
         self.pc = next_pc & 0xffffffff
         return True
 
 
-def render(xlen, command):
-    assembler = workload(xlen)
+def render(assembler, nreg, multiplier, command):
+    xlen = assembler.xlen
     words = assembler.words()
-    model = Model(xlen, words)
+    model = Model(xlen, words, nreg, multiplier)
     model.run()
+    if model.pc != assembler.labels["stop"]:
+        raise RuntimeError(f"model stopped at {model.pc:x}, not at {assembler.labels['stop']:x}")
+    if SCRATCH_REGISTER < nreg and SCRATCH_REGISTER in model.written:
+        raise RuntimeError(f"the workload writes the debug scratch register x{SCRATCH_REGISTER}")
     width = xlen // 8
     nibbles = xlen // 4
     lines = [f"// Generated by {command}; do not edit."]
@@ -459,7 +621,7 @@ def render(xlen, command):
         lines.append(f"  expected_addr[{index}] = 32'h{addr:08x}; expected_data[{index}] = {xlen}'h{data:0{nibbles}x};"
                      f" expected_strb[{index}] = {width}'h{strobe:0{width // 4}x};")
     for number in range(1, 14):
-        lines.append(f"  expected_register[{number}] = {xlen}'h{model.registers[number]:0{nibbles}x};")
+        lines.append(f"  expected_register[{number}] = {xlen}'h{model.registers[number % nreg]:0{nibbles}x};")
     for index in range(8):
         addr = RESULT_BASE + index * width
         lines.append(f"  expected_result[{index}] = {xlen}'h{model.read(addr, width):0{nibbles}x};")
@@ -480,10 +642,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     arguments = parser.parse_args()
-    for xlen in (64, 32):
-        text, count, writes = render(xlen, "python3 tests/cases/cpu_core/bench/asm.py")
-        (arguments.out / f"program_xlen{xlen}.svh").write_text(text)
-        print(f"xlen {xlen}: {count} instructions, {writes} bus writes")
+    programs = [("program_xlen64.svh", workload(64), 32, True), ("program_xlen32.svh", workload(32), 16, True),
+                ("program_small.svh", small_workload(), 4, False)]
+    for name, assembler, nreg, multiplier in programs:
+        text, count, writes = render(assembler, nreg, multiplier, "python3 tests/cases/cpu_core/bench/asm.py")
+        (arguments.out / name).write_text(text)
+        print(f"{name}: {count} instructions, {writes} bus writes")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
-// Shared body of cpu_core_tb and cpu_core_small_tb; the including module sets XLEN,
-// includes its program and names the design under test with BENCH_DUT.
+// Shared body of the cpu_core testbenches; the including module sets XLEN, NREG and
+// REQUEST_FIFO_DEPTH, includes its program and names the design under test with BENCH_DUT.
 
 localparam int STRB = XLEN / 8;
 localparam int LINE_WORDS = 4;
@@ -7,6 +7,7 @@ localparam int MEMORY_WORDS = 16384 / STRB;
 localparam int WAY_BYTES = 64 * LINE_WORDS * STRB;
 localparam logic [31:0] SCRATCH_ADDR = 32'h0000_3800;
 localparam logic [31:0] UNCACHED_ADDR = 32'h0000_3c00;
+localparam int STORES_LOST_MAX = REQUEST_FIFO_DEPTH + 1;
 
 localparam logic [2:0] OP_HALT = 3'd0, OP_RESUME = 3'd1, OP_READ_REGISTER = 3'd2,
                        OP_WRITE_REGISTER = 3'd3, OP_READ_MEMORY = 3'd4, OP_WRITE_MEMORY = 3'd5,
@@ -102,6 +103,10 @@ logic [XLEN-1:0] expected_result [8];
 
 `include `BENCH_PROGRAM
 
+// A scratch register number at or above NREG aliases a register of the workload, so
+// the debug run puts that register back before it resumes.
+localparam bit SCRATCH_SHARED = SCRATCH_REGISTER >= NREG;
+
 int  write_index = 0;
 bit  restart_allowed = 1'b0;
 bit  loss_allowed = 1'b0;
@@ -135,7 +140,7 @@ function automatic bit place_matches(input int index);
 endfunction
 
 function automatic bit lost_writes_skipped();
-  for (int skip = 1; skip <= 5; skip++)
+  for (int skip = 1; skip <= STORES_LOST_MAX; skip++)
     if (place_matches(write_index + skip)) begin
       writes_lost += skip;
       write_index += skip + 1;
@@ -329,7 +334,7 @@ task automatic final_checks();
 
   if (writes_lost == 0)
     check_values();
-  else if (writes_lost > 5)
+  else if (writes_lost > STORES_LOST_MAX)
     fail($sformatf("%0d stores lost to one bus reset", writes_lost));
   else
     $display("%0d stores lost to the bus reset; register and memory values not compared", writes_lost);
@@ -364,6 +369,7 @@ task automatic run_debug();
   logic [XLEN-1:0] data;
   logic [31:0]     pc;
   logic [XLEN-1:0] pattern;
+  logic [XLEN-1:0] saved;
 
   start_block();
   wait_writes(3);
@@ -394,8 +400,12 @@ task automatic run_debug();
 
   // registers and memory
   pattern = {(XLEN/32){32'h5a0f_c3e1}} ^ XLEN'(seed);
+  if (SCRATCH_SHARED)
+    debug(OP_READ_REGISTER, SCRATCH_REGISTER, '0, saved);
   expect_debug(OP_WRITE_REGISTER, SCRATCH_REGISTER, pattern, '0, "register write");
   expect_debug(OP_READ_REGISTER, SCRATCH_REGISTER, '0, pattern, "register read back");
+  if (SCRATCH_SHARED)
+    expect_debug(OP_READ_REGISTER, SCRATCH_REGISTER % NREG, '0, pattern, "register read back by its alias");
   expect_debug(OP_READ_REGISTER, 0, '0, '0, "register zero");
   expect_debug(OP_READ_MEMORY, 0, '0, memory[0], "memory word zero");
   debug_write_addr    = SCRATCH_ADDR;
@@ -404,10 +414,15 @@ task automatic run_debug();
   expect_debug(OP_WRITE_MEMORY, SCRATCH_ADDR, ~pattern, '0, "memory write");
   expect_debug(OP_READ_MEMORY, SCRATCH_ADDR, '0, ~pattern, "memory read back");
   expect_debug(OP_READ_PC, '0, '0, XLEN'(pc), "pc unchanged by debug accesses");
+  if (SCRATCH_SHARED) begin
+    expect_debug(OP_WRITE_REGISTER, SCRATCH_REGISTER, saved, '0, "register restore");
+    expect_debug(OP_READ_REGISTER, SCRATCH_REGISTER % NREG, '0, saved, "register restored");
+  end
 
   expect_debug(OP_RESUME, '0, '0, '0, "resume");
   final_checks();
-  expect_debug(OP_READ_REGISTER, SCRATCH_REGISTER, '0, pattern, "scratch register at the end");
+  expect_debug(OP_READ_REGISTER, SCRATCH_REGISTER, '0,
+               SCRATCH_SHARED ? expected_register[SCRATCH_REGISTER % NREG] : pattern, "scratch register at the end");
   expect_debug(OP_READ_MEMORY, SCRATCH_ADDR, '0, ~pattern, "scratch word at the end");
 endtask
 
