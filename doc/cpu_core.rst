@@ -229,23 +229,45 @@ treats both SRAMs as black boxes.
 Testbench
 ---------
 
-``bench/cpu_core_tb.sv`` and ``bench/cpu_core_small_tb.sv`` share their body. A bus
-memory model on ``clk_bus`` holds the program and answers with random ready and
+Three testbenches in ``bench/`` share one body and differ in the design under test and
+its program. The xlen32 configuration keeps the 32-bit datapath with 16 registers and
+the multiplier under test, which the reduced block no longer has.
+
+============= ========================= ============================================= ======================
+configuration testbench                 design under test                             program
+============= ========================= ============================================= ======================
+``full``      ``cpu_core_tb.sv``        ``cpu_core`` with its default parameters      ``program_xlen64.svh``
+``xlen32``    ``cpu_core_xlen32_tb.sv`` ``cpu_core`` with ``XLEN`` 32, ``NREG`` 16,    ``program_xlen32.svh``
+                                        ``WAYS`` 1 and ``MUL_STAGES`` 3
+``small``     ``cpu_core_small_tb.sv``  ``cpu_core_small``                            ``program_small.svh``
+============= ========================= ============================================= ======================
+
+A bus memory model on ``clk_bus`` holds the program and answers with random ready and
 response stalls. It checks every bus write against the list that the instruction-set
 model expects. At the end the bench reads the PC, the registers and the result words
 through the debug port and compares them with the model's values. The core period
 comes from ``+period_ns`` and the bus and debug periods follow from it.
 
-``bench/asm.py`` assembles the workload and runs it on its own instruction-set model,
-and writes ``program_xlen64.svh`` and ``program_xlen32.svh`` (run
-``python3 tests/cases/cpu_core/bench/asm.py``). The workload has back-to-back
-dependent ALU instructions, loads used at once, a multiply chain, byte and halfword
-accesses, three lines of one set (so both ways fill and one is evicted), every branch
-kind, and a call and return. It writes every data word before it reads it, so a run
-that a core reset restarts makes the same bus writes again.
+``bench/asm.py`` assembles the workloads, runs each on its own instruction-set model
+and writes the three programs (run ``python3 tests/cases/cpu_core/bench/asm.py``). The
+model takes register numbers modulo ``NREG``, and without a multiplier it stops on a
+multiply with the PC on it, as the core does. The workload of full and xlen32 has
+back-to-back dependent ALU instructions, loads used at once, a multiply chain, byte
+and halfword accesses, three lines of one set (so both ways fill and one is evicted),
+every branch kind, and a call and return. Every workload writes each data word before
+it reads it, so a run that a core reset restarts makes the same bus writes again.
 
-``bench/run_bench.sh full`` (or ``small``) builds and runs all runs with Verilator and
-fails if any of them does.
+The small workload covers the same ground with ``x1`` to ``x3`` and no multiply. Its
+three lines of one set make each refill evict the line before, every branch kind is
+taken once and not taken once, and a loop of stores close together fills the request
+FIFO. A few instructions name ``x5`` to ``x8`` to check that register numbers wrap, and
+the write to ``x8`` must be dropped like a write to ``x0``. The workload ends on a
+``MUL``, so the final PC is the address of the multiply, and the store behind it makes
+the run fail if the core executes the multiply.
+
+``bench/run_bench.sh full`` (or ``xlen32`` or ``small``) builds and runs all runs with
+Verilator and fails if any of them does. ``RUNS`` selects some of the runs, and
+``RTL_DIR`` points the build at another copy of the RTL, for planted faults.
 
 ===================================== ========================================================
 plusargs                              what the run checks
@@ -265,11 +287,16 @@ plusargs                              what the run checks
                                       answered with zero
 ``+test=reset_bus``                   bus reset in the middle of a line read, which is sent
                                       again
-``+test=reset_bus_stores``            bus reset while stores are queued; at most five may be
-                                      lost and the rest must arrive in order
+``+test=reset_bus_stores``            bus reset while stores are queued; at most the request
+                                      FIFO's depth plus one may be lost (five, or three in
+                                      small) and the rest must arrive in order
 ``+test=reset_dbg``                   debug reset during a debug memory read, and a new
                                       request raised in the first cycle after release
 ===================================== ========================================================
+
+The debug run writes and reads back register ``x14``. In small that register is
+``x2``, which the workload uses, so the run also reads it back as ``x2`` and writes the
+old value back before it resumes.
 
 Every run also checks that no port takes a transfer while its domain is in reset and
 that every debug request gets exactly one answer, and the stability assertions are
