@@ -431,10 +431,10 @@ def small_workload():
         branch(left, right, f"branch_{index}")
         a.addi(3, 3, 1 << index if index < 11 else -2048)
         a.label(f"branch_{index}")
-
-    # a call and a return
     a.li(2, RESULT_BASE)
     a.sw(3, 2, 28)
+
+    # a call and a return
     a.jal(1, "function")
     a.add(3, 3, 2)
     a.add(3, 3, 1)
