@@ -51,6 +51,7 @@ class Settings:
     fill: tuple = ()
     tap: tuple = ()
     dont_use: tuple = ()
+    fast_corners: tuple = ()
 
     @classmethod
     def from_config(cls, config):
@@ -64,7 +65,8 @@ class Settings:
                    derate_cell=config.derate.cell,
                    derate_single_view=config.derate.single_view, dont_touch=tuple(config.cells.dont_touch),
                    fill=tuple(config.cells.fill), tap=tuple(config.cells.tap),
-                   dont_use=tuple(config.cells.dont_use))
+                   dont_use=tuple(config.cells.dont_use),
+                   fast_corners=tuple(name(corner) for corner in config.corners if corner.role == "fast"))
 
 
 @dataclass(eq=False)
@@ -160,6 +162,7 @@ class Engine:
         self._touched_at = {}
         self._routed = False
         self._kept_reasons = set()
+        self.hold_cells = frozenset()
         self.exclusion = {name: self._exclusion(name) for name in self.netlist.instances()}
 
     # Snapshot
@@ -170,6 +173,39 @@ class Engine:
         count = len(self.netlist)
         self.setup_growth = np.ones(count)
         self.hold_growth = np.ones(count)
+        self.hold_cells = self._hold_cells(timings)
+
+    def _hold_cells(self, timings):
+        """Data-path buffers whose own early delay exceeds the hold slack above floor at their output, at a
+        scene of a fast corner in the start timing."""
+        netlist = self.netlist
+        names, inputs, outputs = [], [], []
+        for name in netlist.instances():
+            if not self._is_buffer(netlist.master[name]):
+                continue
+            pins_in, pins_out = netlist.inputs(name), netlist.outputs(name)
+            if len(pins_in) != 1 or len(pins_out) != 1:
+                continue
+            if netlist.pin_net.get(pins_out[0][1]) in netlist.clock_nets:
+                continue
+            names.append(name)
+            inputs.append(netlist.index[pins_in[0][1]])
+            outputs.append(netlist.index[pins_out[0][1]])
+        if not names:
+            return frozenset()
+
+        found = np.zeros(len(names), dtype=bool)
+        margins = _Margins(self.settings.timer, self.settings.macro)
+        macro = self._macro_pins()
+        for scene, corner in self.settings.scenes:
+            if corner not in self.settings.fast_corners:
+                continue
+            graph = SceneGraph(netlist, timings[scene], self.floors, margins, macro)
+            above = _hold_above_floor(graph)
+            arcs = graph.arc_index(inputs, outputs)
+            delay = np.where(arcs >= 0, graph.arc_min[np.maximum(arcs, 0)], -np.inf)
+            found |= above[outputs] < delay
+        return frozenset(name for name, held in zip(names, found.tolist()) if held)
 
     def leakage(self, master):
         cell = self.typical.get(master) if master else None
@@ -1201,7 +1237,7 @@ class Engine:
             else:
                 scene, slack = self._limiting(name, None, None)
             rows.append(make_row(name, start, final, moves, reason, scene, slack, self.leakage(start),
-                                 self.leakage(final)))
+                                 self.leakage(final), name in self.hold_cells))
         return rows
 
     def _limiting(self, name, reason, scene):
@@ -1224,6 +1260,16 @@ class Engine:
         if best is None:
             return fallback, None
         return best
+
+
+def _hold_above_floor(graph):
+    """Per pin, the least hold slack above floor of an early path from it to a hold endpoint (BIG where no
+    path reaches one). Unlike Check.above, no pin's own slack caps it."""
+    check = graph.hold
+    reached = check.arrival > -BIG / 2
+    ends = reached & np.isfinite(graph.endpoint_hold) & np.isfinite(graph.hold_floor)
+    base = np.where(ends, check.arrival + graph.endpoint_hold - graph.hold_floor, BIG)
+    return np.where(reached, check.backward_from(base) - check.arrival, BIG)
 
 
 def _required(before, level):

@@ -321,6 +321,7 @@ def run_pass(config_path, out_dir):
         "scenes_final": scene_figures(final_timings),
         "actions": _count(row.action for row in rows),
         "reasons": _count(row.reason for row in rows if row.reason not in (None, "-")),
+        "hold_cells": report.hold_cell_counts(rows),
         "routing_rounds": changes.text().count("\neco_route "),
         "log": log,
     }

@@ -10,7 +10,9 @@ from pathlib import Path
 from strathspey.errors import InputError
 
 COLUMNS = ("instance", "start_master", "final_master", "action", "reason", "scene", "slack_ps",
-           "leakage_start_nw", "leakage_final_nw")
+           "leakage_start_nw", "leakage_final_nw", "hold_cell")
+# Reports written before the hold_cell column, still read
+EARLIER_COLUMNS = COLUMNS[:-1]
 ACTIONS = ("flavor_up", "downsize", "remove", "flavor_down", "upsize")
 REASONS = ("no_slack", "dont_touch", "clock_network", "max_slew", "max_capacitance", "max_fanout", "hold_margin",
            "reroute_failed", "no_smaller_member", "excluded_class", "sdc_reference", "port_buffer")
@@ -28,6 +30,7 @@ class ReportRow:
     slack_ps: float | None = None
     leakage_start_nw: float = 0.0
     leakage_final_nw: float = 0.0
+    hold_cell: bool | None = False
 
     @property
     def moves(self):
@@ -35,7 +38,7 @@ class ReportRow:
 
 
 def make_row(instance, start_master, final_master, moves=(), reason=None, scene=None, slack_ps=None,
-             leakage_start_nw=0.0, leakage_final_nw=0.0):
+             leakage_start_nw=0.0, leakage_final_nw=0.0, hold_cell=False):
     """A checked row, with its moves put in the report's order."""
     moves = list(moves)
     unknown = [move for move in moves if move not in ACTIONS]
@@ -43,7 +46,7 @@ def make_row(instance, start_master, final_master, moves=(), reason=None, scene=
         raise ValueError(f"{instance}: bad moves {moves}")
     action = "+".join(sorted(moves, key=ACTIONS.index)) or "none"
     row = ReportRow(instance, start_master, final_master, action, reason, scene, slack_ps,
-                    float(leakage_start_nw), float(leakage_final_nw))
+                    float(leakage_start_nw), float(leakage_final_nw), hold_cell)
     check_row(row)
     return row
 
@@ -84,6 +87,8 @@ def check_row(row):
             fail(f"{name} {value!r} is not a leakage")
     if row.final_master is None and row.leakage_final_nw != 0:
         fail("a removed cell leaks nothing at the end")
+    if row.hold_cell is not None and not isinstance(row.hold_cell, bool):
+        fail(f"hold_cell {row.hold_cell!r} is not true or false")
 
 
 def _finite(value):
@@ -109,9 +114,11 @@ def _number(value, digits=None):
 
 
 def format_row(row):
+    if row.hold_cell is None:
+        raise ValueError(f"report row {row.instance!r}: a row read from an earlier report has no hold_cell")
     return "\t".join((row.instance, row.start_master, row.final_master or EMPTY, row.action, row.reason or EMPTY,
                       row.scene or EMPTY, _number(row.slack_ps, 2), _number(row.leakage_start_nw),
-                      _number(row.leakage_final_nw)))
+                      _number(row.leakage_final_nw), "yes" if row.hold_cell else "no"))
 
 
 def write_report(path, rows, instances=None):
@@ -146,15 +153,19 @@ def read_report(path):
         raise InputError(f"{path}: cannot read the report ({error})") from None
     if lines[-1] != "":
         raise InputError(f"{path}:{len(lines)}: the report does not end with a newline")
-    if lines[0] != "\t".join(COLUMNS):
+    columns = next((columns for columns in (COLUMNS, EARLIER_COLUMNS) if lines[0] == "\t".join(columns)), None)
+    if columns is None:
         raise InputError(f"{path}:1: the header is not {' '.join(COLUMNS)}")
 
     rows = []
     for number, line in enumerate(lines[1:-1], start=2):
         values = line.split("\t")
-        if len(values) != len(COLUMNS):
-            raise InputError(f"{path}:{number}: {len(values)} fields, not {len(COLUMNS)}")
-        text = dict(zip(COLUMNS, values))
+        if len(values) != len(columns):
+            raise InputError(f"{path}:{number}: {len(values)} fields, not {len(columns)}")
+        text = dict(zip(columns, values))
+        held = text.get("hold_cell")
+        if held not in (None, "yes", "no"):
+            raise InputError(f"{path}:{number}: hold_cell {held!r} is not yes or no")
         try:
             row = ReportRow(
                 instance=text["instance"],
@@ -165,7 +176,8 @@ def read_report(path):
                 scene=_optional(text["scene"]),
                 slack_ps=_optional(text["slack_ps"], float),
                 leakage_start_nw=float(text["leakage_start_nw"]),
-                leakage_final_nw=float(text["leakage_final_nw"]))
+                leakage_final_nw=float(text["leakage_final_nw"]),
+                hold_cell=None if held is None else held == "yes")
             check_row(row)
         except ValueError as error:
             raise InputError(f"{path}:{number}: {error}") from None
@@ -177,6 +189,17 @@ def read_report(path):
 
 def _optional(text, kind=str):
     return None if text == EMPTY else kind(text)
+
+
+def hold_cell_counts(rows):
+    """The hold cells of a report: how many, how many were removed, and the others by reason.
+
+    A hold cell changed but not removed has no reason, so its action counts in its place.
+    """
+    held = [row for row in (_as_row(row) for row in rows) if row.hold_cell]
+    removed = [row for row in held if "remove" in row.moves]
+    kept = Counter(row.reason or row.action for row in held if "remove" not in row.moves)
+    return {"considered": len(held), "removed": len(removed), "kept": dict(sorted(kept.items()))}
 
 
 def build_summary(rows, scenes_start, scenes_final, area_start_um2, area_final_um2, routing_rounds, step_seconds):
@@ -203,6 +226,7 @@ def build_summary(rows, scenes_start, scenes_final, area_start_um2, area_final_u
         "scenes": scenes,
         "by_action": dict(Counter(row.action for row in rows)),
         "by_reason": dict(Counter(row.reason for row in rows if row.reason)),
+        "hold_cells": hold_cell_counts(rows),
         "routing_rounds": routing_rounds,
         "step_seconds": dict(step_seconds),
     }
