@@ -372,6 +372,36 @@ reason                  meaning
 ``port_buffer``         a buffer with a top-level port on its input or output net, so never removed
 ======================  ==============================================================================
 
+Hold cells
+^^^^^^^^^^
+
+A hold cell is a buffer that keeps a path slow enough for hold at the fast corner. The stock flow's hold repair
+inserts ordinary buffers (``BUFx2_ASAP7_75t_R`` and the like), so the tool recognizes a hold cell by its start
+timing (step 3), not by its master or instance name.
+
+A buffer is a cell whose Liberty function at the typical corner copies its one input to its one output. A buffer
+whose output net carries a clock in some mode is not a hold cell, because its delay moves launch and capture
+alike. Any other buffer is a hold cell if, at some scene of a corner with role ``fast``, ``a < d``, where::
+
+   a = min over e of ( h0(e) - hold floor(e) + A(o) + D(o, e) - A(e) )
+
+Here o is the buffer's output pin, e runs over the hold endpoints that an early path from o reaches, A is the
+early arrival at a pin and D(o, e) the least sum of early arc delays from o to e, all from the start timing of
+that scene. d is the ``delay min`` of the buffer's cell arc in the timing file, derates applied. So a is the least
+hold slack above floor of an early path through the buffer, and the term ``A(o) + D(o, e) - A(e)`` is zero where
+the earliest path into e passes through it. Taking the buffer's own delay out of that path would leave e under its
+floor.
+
+The test leaves out the margins and the merged net's wire, so it describes the design, not the admission of a
+removal. A hold cell is a removal candidate under the same rules as any other buffer, and the classification
+changes no decision. A buffer that is not a hold cell can still be refused with ``hold_margin``, because admission
+holds back the timer and router margins as well. A configuration without a fast corner has no hold cells.
+
+For example, at ``func_FF`` a ``BUFx2_ASAP7_75t_R`` in front of a register input has an early delay of 10.88 ps,
+and the register input starts with 14.15 ps of hold slack through it. Its floor is min(14.15, 5) = 5 ps, so
+a = 9.15 ps lies below d = 10.88 ps. Without the buffer the register input would keep 3.27 ps, under its floor,
+and the buffer is a hold cell. With 16.0 ps of start slack, a would be 11.0 ps and the buffer would not be one.
+
 Decision engine
 ---------------
 
@@ -568,7 +598,11 @@ scene                the scene that limited it, or ``-``
 slack_ps             the limiting slack above floor at that scene, before margins, or ``-``
 leakage_start_nw     leakage at the typical corner at the start
 leakage_final_nw     leakage at the typical corner at the end
+hold_cell            ``yes`` for a hold cell (see Moves and reasons), else ``no``
 ===================  ===========================================================================
+
+``hold_cell`` is the last column, so a reader of the earlier nine columns reads a new report unchanged. A report
+written before the column existed is still read.
 
 ``summary.json`` gives leakage and area before and after, each scene's setup and hold WNS and TNS before and after,
 the count of cells by action and by reason, the routing rounds and the time of each step. Leakage and area are given
@@ -576,6 +610,17 @@ with and without the macros (``standard_cell_leakage_start_nw``, ``standard_cell
 ``final`` twins), since the SRAMs' Liberty leakage
 can be many times that of the standard cells and the leakage bar leaves them out. ``work/progress.log`` has the
 pass log with the time of day of each line, for following a long pass.
+
+``hold_cells`` in ``summary.json`` counts the cells that the report marks as hold cells. ``considered`` is their
+number, ``removed`` how many of them were removed, and ``kept`` gives the others by their report reason, or by
+their action where a hold cell was changed but not removed (``flavor_up``). The counts add up, so ``considered``
+equals ``removed`` plus the sum of ``kept``. A pass on the tiny fixture gives
+
+.. code-block:: json
+
+   {"considered": 25, "kept": {"hold_margin": 12, "port_buffer": 13}, "removed": 0}
+
+and keeps 23 other buffers with ``hold_margin``, whose own delay fits above the floor but not within the margins.
 
 Bars
 ----
