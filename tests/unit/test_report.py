@@ -6,7 +6,7 @@ import pytest
 from strathspey.report import write_report, write_summary
 
 COLUMNS = ["instance", "start_master", "final_master", "action", "reason", "scene", "slack_ps",
-           "leakage_start_nw", "leakage_final_nw"]
+           "leakage_start_nw", "leakage_final_nw", "hold_cell"]
 
 ROWS = [
     {"instance": "u_lsu/_0042_", "start_master": "INVx1_ASAP7_75t_SL", "final_master": "INVx1_ASAP7_75t_L",
