@@ -10,6 +10,7 @@ import numpy as np
 
 from .changelist import Edit
 from .estimate import ELECTRICAL_REASONS, Catalog, Records, evaluate
+from .liberty import function_variables, probability
 from .report import make_row
 from .timing import BIG, Batch, Floors, Netlist, SceneGraph, pin_columns
 
@@ -162,6 +163,9 @@ class Engine:
         self._kept_reasons = set()
         self.exclusion = {name: self._exclusion(name) for name in self.netlist.instances()}
 
+        self.pin_duty = self._known_duties()
+        self._state_leakage = {}
+
     # Snapshot
 
     def snapshot(self, timings):
@@ -171,9 +175,44 @@ class Engine:
         self.setup_growth = np.ones(count)
         self.hold_growth = np.ones(count)
 
-    def leakage(self, master):
+    def _known_duties(self):
+        """Share of time high of the pins whose duty is known without a workload."""
+        # Pins on clock nets are high half the time, as the clocks of these blocks are symmetric. An output
+        # whose inputs all have known duties follows from its function, which covers the inverters that
+        # clock tree synthesis leaves without a net as balancing loads.
+        netlist = self.netlist
+        duty = {path: 0.5 for path, net in netlist.pin_net.items() if net in netlist.clock_nets}
+        for name, pins in netlist.instance_pins.items():
+            cell = self.typical.get(netlist.master[name])
+            if cell is None or cell.is_sequential:
+                continue
+            for output in cell.outputs():
+                function = cell.function_of(output)
+                if not function or output not in pins or pins[output] in duty:
+                    continue
+                inputs = {pin: duty.get(pins.get(pin)) for pin in function_variables(function)}
+                if inputs and None not in inputs.values():
+                    duty[pins[output]] = probability(function, inputs)
+        return duty
+
+    def leakage(self, master, name=None):
+        """Leakage in nW at the typical corner of the master, or of the master on instance name.
+
+        On an instance whose state pins all have known duties, the states are weighted as the judge
+        weights them. Elsewhere it is the master's Liberty figure.
+        """
         cell = self.typical.get(master) if master else None
-        return cell.leakage if cell is not None else 0.0
+        if cell is None:
+            return 0.0
+        if name is None or not cell.leakage_states:
+            return cell.leakage
+        found = self._state_leakage.get((name, master))
+        if found is None:
+            pins = self.netlist.instance_pins.get(name, {})
+            duty = {pin: self.pin_duty.get(pins.get(pin)) for pin in cell.state_pins}
+            found = cell.leakage if None in duty.values() else cell.state_leakage(duty)
+            self._state_leakage[(name, master)] = found
+        return found
 
     # Candidates
 
@@ -232,12 +271,12 @@ class Engine:
             return [], excluded
         master = netlist.master[name]
         slower, smaller = self._targets(master)
-        leak = self.leakage(master)
+        leak = self.leakage(master, name)
         found = []
         if "flavor_up" in kinds and slower:
-            found.append(Move(name, "flavor_up", master, slower, leak - self.leakage(slower)))
+            found.append(Move(name, "flavor_up", master, slower, leak - self.leakage(slower, name)))
         if "downsize" in kinds and smaller:
-            found.append(Move(name, "downsize", master, smaller, leak - self.leakage(smaller)))
+            found.append(Move(name, "downsize", master, smaller, leak - self.leakage(smaller, name)))
         reason = "no_smaller_member"
         if "remove" in kinds and self._is_buffer(master):
             block = self._removal_block(name)
@@ -1106,7 +1145,7 @@ class Engine:
             target = family.faster_flavor(master)
         if not target or target == master or not self._known_everywhere(target):
             return None
-        return Move(name, "flavor_down", master, target, self.leakage(master) - self.leakage(target))
+        return Move(name, "flavor_down", master, target, self.leakage(master, name) - self.leakage(target, name))
 
     def _is_faster(self, move):
         order = self.families.flavor_order
@@ -1121,7 +1160,7 @@ class Engine:
         target = self.families.family_of(master).slower_flavor(master)
         if not target or not self._allowed(target):
             return None
-        return Move(name, "flavor_up", master, target, self.leakage(master) - self.leakage(target))
+        return Move(name, "flavor_up", master, target, self.leakage(master, name) - self.leakage(target, name))
 
     def _gains(self, candidates, item, graph, path_pins):
         """Estimated gain of each repair at the broken endpoint's scene, largest first."""
@@ -1200,8 +1239,8 @@ class Engine:
                     scene, slack = self._limiting(name, reason, scene)
             else:
                 scene, slack = self._limiting(name, None, None)
-            rows.append(make_row(name, start, final, moves, reason, scene, slack, self.leakage(start),
-                                 self.leakage(final)))
+            rows.append(make_row(name, start, final, moves, reason, scene, slack, self.leakage(start, name),
+                                 self.leakage(final, name)))
         return rows
 
     def _limiting(self, name, reason, scene):

@@ -239,7 +239,8 @@ def scene_figures(timings):
 
 
 def total_leakage(engine, masters, leave_out=frozenset()):
-    return sum(engine.leakage(master) for master in masters.values() if master and master not in leave_out)
+    return sum(engine.leakage(master, name) for name, master in masters.items()
+               if master and master not in leave_out)
 
 
 def macro_masters(config, libraries):

@@ -68,7 +68,7 @@ def survey(config_path, out_dir, judge_path=None):
     mix = {}
     total_leakage = standard_leakage = 0.0
     for name, master in sorted(engine.start_master.items()):
-        leakage = engine.leakage(master)
+        leakage = engine.leakage(master, name)
         total_leakage += leakage
         if master not in macros:
             standard_leakage += leakage
