@@ -372,6 +372,34 @@ reason                  meaning
 ``port_buffer``         a buffer with a top-level port on its input or output net, so never removed
 ======================  ==============================================================================
 
+Leakage
+-------
+
+Leakage is read from the Liberty views of the typical corner, in nW. Every master has one figure. It is the cell's
+``cell_leakage_power`` if it has one, else for each supply pin the unconditional ``leakage_power`` value (or the mean
+of the state values when there is none), summed over the supply pins. In the ASAP7 views the unconditional value is
+the mean of the states. This figure orders the flavors and prices every move.
+
+The judge's power report weights the states instead, by OpenSTA's rule. Each ``leakage_power`` group with a ``when``
+condition counts with the chance that its condition holds, and the unconditional groups are then ignored. A
+``cell_leakage_power`` covers the share of time that no state with leakage holds. The chance is computed as if every
+pin named in the condition were independent and high for its duty in the workload. The output pin is named in the
+conditions too, although its inputs set it, so the weights of a combinational cell add up to less than one
+whenever its pins toggle. A buffer on a clock, with both pins high half the time, counts half its mean (BUFx12 in
+L: 3.52 against 7.04 nW).
+
+Without the workload the duties are known only on clock nets, which are high half the time because the clocks of
+these blocks are symmetric, and on an output whose inputs all have known duties. The second case covers the
+inverters that clock tree synthesis leaves without an output net as balancing loads. A cell whose state pins all
+have known duties is weighted as the judge weights it, and every other cell keeps its master's figure. The report
+rows, the sums in ``summary.json`` and the survey use these figures. Clock-network cells are never edited, so the
+weighting changes the sums but no decision.
+
+The remaining difference comes from the data cells and needs the workload's duties. On the full-size baseline the
+tool's standard-cell leakage at TT is 97.26 uW and the judge's 89.00 uW. Of the 8.26 uW, 5.0 uW is the weight that
+the judge's rule leaves out on toggling combinational cells, and 3.3 uW is the workload holding cells in states that
+leak less than their mean. The tool's savings are therefore estimates, and the bar is always measured by the judge.
+
 Decision engine
 ---------------
 
