@@ -183,6 +183,8 @@ class Engine:
         netlist = self.netlist
         duty = {path: 0.5 for path, net in netlist.pin_net.items() if net in netlist.clock_nets}
         for name, pins in netlist.instance_pins.items():
+            if not any(path in duty for path in pins.values()):
+                continue
             cell = self.typical.get(netlist.master[name])
             if cell is None or cell.is_sequential:
                 continue
