@@ -465,11 +465,11 @@ DRIVER_CREDIT = pytest.mark.xfail(strict=True, reason="the engine's hold estimat
                                   "slower early arc, so removed_hold is kept with hold_margin")
 
 
-def marked(name):
+def with_driver_credit(name):
     return pytest.param(name, marks=DRIVER_CREDIT) if name == "removed_hold" else name
 
 
-@pytest.mark.parametrize("name", [marked(name) for name in sorted(DIRECTED_ROWS)])
+@pytest.mark.parametrize("name", [with_driver_credit(name) for name in sorted(DIRECTED_ROWS)])
 def test_directed_report_row(directed, name):
     _, _, out = directed
     row = read_rows(out / "report.tsv")[name]
@@ -503,7 +503,7 @@ def test_directed_summary_adds_up_to_the_report(directed):
     assert set(counts["kept"]) >= {"flavor_up", "port_buffer"}
 
 
-@pytest.mark.parametrize("name", [marked("removed_hold"), "slowed_hold"])
+@pytest.mark.parametrize("name", [with_driver_credit("removed_hold"), "slowed_hold"])
 def test_removed_hold_cell_leaves_its_endpoints_above_floor(directed, name):
     databases, ends, _ = directed
     final = databases.outputs[-1][1]
