@@ -20,10 +20,13 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-export CORE_UTILIZATION = 55
+# At 55% the detailed router needed six passes over the die, a stubborn one
+# among them; at 40% it is clean after four, which halves the fixture's
+# routing time.
+export CORE_UTILIZATION = 40
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN     = 1
-export PLACE_DENSITY   = 0.65
+export PLACE_DENSITY   = 0.55
 
 # clock tree and repair
 # Port budgets follow the tree, so timing repair after CTS runs in the
