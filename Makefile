@@ -4,8 +4,10 @@ export PYTHONPATH := $(CURDIR)
 
 .PHONY: test unit ci
 
+UNIT_WORKERS ?= 8
+
 unit:
-	$(PYTHON) -m pytest tests/unit -q
+	$(PYTHON) -m pytest tests/unit -q -n $(UNIT_WORKERS) --dist loadgroup
 
 test: unit
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 16000
+cells = 10000
 
 [timing]
 max_delay_ns = 1.0
