@@ -423,7 +423,7 @@ class JudgeCheck:
                           if item["status"] == "fail" and "pending" not in item]
                 errors = [item["name"] for item in result["items"] if item["status"] == "error"]
                 if errors:
-                    steps.append(f"{check} could not run {', '.join(errors)}, which is no catch")
+                    steps.append(f"{check} has items in error ({', '.join(errors)}), which is no catch")
                 if not failed:
                     steps.append(f"{check} {result['status']}")
                     continue
