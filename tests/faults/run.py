@@ -10,6 +10,7 @@ import json
 import os
 import shlex
 import shutil
+import signal
 import subprocess
 import sys
 import threading
@@ -99,6 +100,7 @@ class Runner:
         self.out = out
         self.started = time.monotonic()
         self.steps = []
+        self.running = {}
         self.lock = threading.Lock()
 
     def run(self, label, step, command, folder, log, minutes, priority, environment=None):
@@ -106,17 +108,33 @@ class Runner:
         with self.slots.held(priority):
             begun = time.monotonic()
             with open(log, "w") as stream:
+                # Each command leads a process group of its own, so that a time-out reaches the tools it started.
+                # Signoff puts each tool in a group of its own too, and ends them when it gets SIGTERM.
+                process = subprocess.Popen(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT,
+                                           env=environment, start_new_session=True)
+                with self.lock:
+                    self.running[process.pid] = process
                 try:
-                    code = subprocess.run(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT,
-                                          env=environment, timeout=minutes * 60).returncode
+                    code = process.wait(timeout=minutes * 60)
                 except subprocess.TimeoutExpired:
-                    stream.write(f"\nrun.py: stopped after {minutes} minutes\n")
+                    end(process)
+                    stream.write(f"\nrun.py: stopped after {minutes:g} minutes\n")
                     code = None
+                with self.lock:
+                    self.running.pop(process.pid)
             seconds = time.monotonic() - begun
         with self.lock:
             self.steps.append((label, step, "time-out" if code is None else f"exit {code}",
                                begun - self.started, seconds))
         return code
+
+    def stop(self, number, frame):
+        """Ends every running command with its tools, when the fault run itself is stopped."""
+        with self.lock:
+            for process in self.running.values():
+                end(process)
+        log_line(f"stopped by signal {number}")
+        os._exit(128 + number)
 
     def seconds(self, label):
         return sum(step[4] for step in self.steps if step[0] == label)
@@ -126,6 +144,18 @@ class Runner:
         lines += [f"{label}\t{step}\t{code}\t{begun:.0f}\t{seconds:.0f}"
                   for label, step, code, begun, seconds in sorted(self.steps, key=lambda step: step[3])]
         (self.out / "steps.tsv").write_text("\n".join(lines) + "\n")
+
+
+def end(process):
+    """Asks a command's process group to stop, and kills it if it has not after 20 seconds."""
+    with contextlib.suppress(ProcessLookupError):
+        os.killpg(process.pid, signal.SIGTERM)
+    try:
+        process.wait(20)
+    except subprocess.TimeoutExpired:
+        with contextlib.suppress(ProcessLookupError):
+            os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
 
 
 class Memo:
@@ -147,7 +177,7 @@ class Memo:
             except Exception as error:
                 made = {key: {"error": f"run.py failed: {error!r}"} for key in mine}
             for key in mine:
-                self.values[key].set_result(made[key])
+                self.values[key].set_result(made.get(key, {"error": "run.py made no value"}))
         return {key: self.values[key].result() for key in keys}
 
 
@@ -493,6 +523,8 @@ def main():
         sys.exit("run.py: no active fault to run")
     files = tracked_files()
     runner = Runner(arguments.jobs, out)
+    signal.signal(signal.SIGTERM, runner.stop)
+    signal.signal(signal.SIGINT, runner.stop)
 
     kind_of = {}
     for row in rows:
