@@ -112,8 +112,10 @@ ci_judge_null = timeout 15m $(ci_make) cpu_core-small-judge JUDGE_RUN=null JUDGE
 ci_coverage = timeout 1m $(PYTHON) tests/ci_coverage.py $(CI_BUILD)/pass1/summary.json tests/ci_coverage.tsv
 ci_bars = timeout 2m $(PYTHON) -m strathspey compare $(CI_BUILD)/judge-start/report.json \
     $(CI_BUILD)/judge-output/report.json --spread $(CI_BUILD)/judge-null/report.json
+# The judge shares its timing and audit work between the checks of one run, so a constraint fault's checks
+# run together, and the first listed check that catches it is reported.
 ci_faults = timeout 30m $(PYTHON) tests/faults/run.py --out $(CI_BUILD)/faults --jobs $(CI_FAULT_JOBS) \
-    --judge-cores $(CI_FAULT_JUDGE_CORES)
+    --judge-cores $(CI_FAULT_JUDGE_CORES) --judge-together --unit-minutes 10 --judge-minutes 15
 
 ci-tools:
 	$(call ci_step,tools,,$(ci_tools))
