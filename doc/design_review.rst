@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and
 the plan. Each finding below comes with the case that shows it, and the plan was fixed before the code was written.
 A second round of cases was worked through the plan later (rows S1 to S4). Rows S5 and S6 come from runs of the
-tool on the reduced core, and rows S7 and S8 from the first full-size pass. A row stays open until the test or run
+tool on the reduced core, and rows S7 and S8 from the first full-size pass. Rows S13 to S21 come from reading what
+had landed after the full-size pass of ``runs/cpu_core/full_pass_s4.md``. A row stays open until the test or run
 that covers it exists and passes.
 
 .. list-table::
@@ -231,3 +232,71 @@ that covers it exists and passes.
        level in every case.
      - ``test_spec_edited_spread.py`` (pass; six of its eleven cases fail without the allowance); the full-size
        pass of ``runs/cpu_core/full_pass_s4.md`` shows the case; no full-size pass has run with the fix (open)
+   * - S13
+     - CI took about 132 minutes in its rehearsal at commit 2401dd2 against an aim of 20, and the time-outs of its
+       longest chain added up to 170 of the 180 minutes after which a landing is refused, so a loaded machine could
+       stop any landing. The reduced block had 16,700 cells, each pass took an hour, and the unit tests 17 minutes.
+     - high
+     - The reduced block drops the multiplier, most registers and half the request FIFO (about 9,900 cells after
+       synthesis, the full core's netlist unchanged); unit tests run on parallel workers; the tiny fixture is built in
+       one session; a fault run stops at its first catch; each step's time-out is about twice its measured time and
+       prints a line when it fires.
+     - the rehearsal of ``.ci/run`` in ``runs/ci/rehearsal.md`` (section on commit 4f53add)
+   * - S14
+     - A full-size pass spent about 105 minutes outside the router and extractor against an aim of 40, and the
+       fallback repeated all 15 decision rounds (43 minutes). The specification gives no budget per step.
+     - high
+     - A budget table in the specification from the figures of a profiled full-size pass, and fixes at the causes
+       that the profile shows.
+     - open: no full-size pass has run since
+   * - S15
+     - The full configuration reads the null-edit spread of run full-s4, measured on that pass's 720 nets. A later
+       pass routes other nets, and its bars are judged against its own null edit, whose spread can be smaller
+       (func/SS 1.18 ps in full-s3 against 1.38 ps in full-s4), so an endpoint that the rule allows can still miss
+       bar 2.
+     - high
+     - The rule must not rest on a spread from another net set.
+     - open
+   * - S16
+     - No record counted the hold cells a pass considered, removed or kept, and the specification did not say how
+       a hold cell is recognized without a block's names.
+     - medium
+     - A hold cell is a data-path buffer whose early delay exceeds the start hold slack above floor after it at a
+       fast corner (specification, Hold cells). ``summary.json`` counts them and ``report.tsv`` marks them. The
+       engine gives no credit for the driver's slower early arc when a buffer goes, so a hold cell that only the
+       driver's extra delay would let go is kept with ``hold_margin``.
+     - ``test_hold_cells.py`` and ``test_spec_hold_cells.py`` (pass, with three expected failures for the driver's
+       credit); the reduced pass counts 4 hold cells and removes none; full-size counts and FF hold after routing
+       (open)
+   * - S17
+     - A full-size pass's process tree peaked at 37.7 GB (router 14.4 GB beside six resident workers and the
+       controller), and run full-s3 was stopped by the kernel. The judge or CI cannot share the machine.
+     - high
+     - The pass must peak at 24 GB at most.
+     - open
+   * - S18
+     - DRC and LVS were never run on a full-size pass output, although no new DRC violation is allowed wherever
+       the tool changes the design.
+     - high
+     - The judge's decks on the release output, compared with the baseline's.
+     - open
+   * - S19
+     - Determinism was shown only on the reduced core.
+     - medium
+     - Two full-size passes on one input at one commit must give byte-identical change lists and reports.
+     - open
+   * - S20
+     - The tool's leakage sum read 12.4% above the judge's on the baseline, and decisions rank moves by the tool's
+       figure.
+     - medium
+     - The judge weights each Liberty state by its workload's pin duties; the tool now weights the states of clock
+       pins at duty 0.5 and reads 9.3% high. The rest needs the workload's duties. Over the baseline's flavor steps
+       the two figures rank alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge
+       saving of 500 moves.
+     - ``test_leakage_states.py`` (pass); ``runs/cpu_core/leakage_figure.md``; agreement within 1% (open)
+   * - S21
+     - Routing rounds took 36 and 31 minutes at full size (the second for 6 destroyed nets) against 25, and a
+       reduced round 15 minutes, because the detailed router works over the whole die in its first iterations.
+     - high
+     - Route only the changed nets, or record three different attempts.
+     - open
