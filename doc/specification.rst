@@ -642,13 +642,14 @@ pass log with the time of day of each line, for following a long pass.
 ``hold_cells`` in ``summary.json`` counts the cells that the report marks as hold cells. ``considered`` is their
 number, ``removed`` how many of them were removed, and ``kept`` gives the others by their report reason, or by
 their action where a hold cell was changed but not removed (``flavor_up``). The counts add up, so ``considered``
-equals ``removed`` plus the sum of ``kept``. A pass on the tiny fixture gives
+equals ``removed`` plus the sum of ``kept``. A pass on the tiny fixture (as ``make tiny`` builds it at commit
+5bca5c1) gives
 
 .. code-block:: json
 
-   {"considered": 25, "kept": {"hold_margin": 12, "port_buffer": 13}, "removed": 0}
+   {"considered": 32, "kept": {"hold_margin": 17, "port_buffer": 15}, "removed": 0}
 
-and keeps 23 other buffers with ``hold_margin``, whose own delay fits above the floor but not within the margins.
+and keeps 19 other buffers with ``hold_margin``, whose own delay fits above the floor but not within the margins.
 
 Bars
 ----

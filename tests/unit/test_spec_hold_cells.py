@@ -653,9 +653,9 @@ def test_tiny_hold_cells_follow_the_rule(tiny_start):
 
 
 def test_tiny_hold_cell_count(tiny_start):
-    # The specification's pass on the tiny fixture marks 25 hold cells, 13 of them with a port on a net
+    # The specification's pass on the tiny fixture marks 32 hold cells, 15 of them with a port on a net
     config, libraries, design, timings, rows = tiny_start
     held = marked(rows)
     port_nets = design.port_nets()
     at_ports = [name for name in held if {pin.net for pin in design.instances[name].pins.values()} & port_nets]
-    assert (len(held), len(at_ports)) == (25, 13)
+    assert (len(held), len(at_ports)) == (32, 15)
