@@ -255,7 +255,15 @@ that covers it exists and passes.
        (func/SS 1.18 ps in full-s3 against 1.38 ps in full-s4), so an endpoint that the rule allows can still miss
        bar 2.
      - high
-     - The rule must not rest on a spread from another net set.
+     - The rule must not rest on a spread from another net set. A first proposal, a null edit inside the pass after
+       every routing round whose own spread replaces the configured one in the post-route check, was reviewed
+       before it was built and is not built as it stood. The review showed that an allowance taken after round 1
+       can turn into a fallback after round 2 when the union's spread is smaller (so the own spread may apply
+       after the last round only); that the WNS spread alone does not cover TNS where slack is negative; that the
+       workers' spread can differ from the judge's by twice the timer margin, ten times the 0.2 ps it would gain;
+       that the judge must keep its own null edit, since the router's repeatability at full size is not measured;
+       that the decision rounds would lose their measured router margin; and that a round would need two
+       detailed routes one after the other (120 to 144 minutes for two rounds at full size today).
      - open
    * - S16
      - No record counted the hold cells a pass considered, removed or kept, and the specification did not say how
