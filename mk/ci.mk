@@ -8,7 +8,7 @@ CI_RESULTS := $(CI_BUILD)/steps
 # CI gets the whole machine. The flow runs beside the unit tests, and the two passes, the judge on the
 # start and the fault checks share the cores after it.
 CI_JOBS ?= 10
-CI_FLOW_CORES ?= 8
+CI_FLOW_CORES ?= 12
 CI_TINY_CORES ?= 4
 CI_UNIT_WORKERS ?= 6
 CI_JUDGE_CORES ?= 4
@@ -96,26 +96,27 @@ ci_changes = cmp $(CI_BUILD)/pass1/changes.tcl $(CI_BUILD)/pass2/changes.tcl \
 ci_make = env MAKEFLAGS= $(MAKE) --no-print-directory
 
 # Time-outs
-# Each is about twice the step's time in the last rehearsal (runs/ci/), so that a slow machine fails a step
-# with a clear line long before CI's own limit.
+# Each is about twice the step's time in the last rehearsal (runs/ci/rehearsal.md), and less for the flow and
+# the passes, so that the longest chain (flow, parasitics, a pass, the null edit, its judge and the bars) stays at
+# 159 minutes, under CI's own limit, and a slow machine fails a step with a clear line.
 ci_tiny = timeout 10m $(ci_make) tiny TINY_CORES=$(CI_TINY_CORES)
-ci_unit = timeout 15m $(PYTHON) -m pytest tests/unit -q -p no:cacheprovider -n $(CI_UNIT_WORKERS) --dist loadgroup
-ci_flow = timeout 40m $(ci_make) cpu_core-small CPU_CORE_SMALL_CORES=$(CI_FLOW_CORES)
-ci_spef = timeout 5m $(ci_make) cpu_core-small-spef
-ci_pass = timeout 40m $(ci_make) cpu_core-small-pass PASS=$(CI_BUILD)/$(1)
-ci_judge_start = timeout 15m $(ci_make) cpu_core-small-judge-start CI_JUDGE_CORES=$(CI_JUDGE_CORES)
-ci_judge = timeout 15m $(ci_make) cpu_core-small-judge PASS=$(CI_BUILD)/pass1 JUDGE_RUN=output \
+ci_unit = timeout 10m $(PYTHON) -m pytest tests/unit -q -p no:cacheprovider -n $(CI_UNIT_WORKERS) --dist loadgroup
+ci_flow = timeout 60m $(ci_make) cpu_core-small CPU_CORE_SMALL_CORES=$(CI_FLOW_CORES)
+ci_spef = timeout 2m $(ci_make) cpu_core-small-spef
+ci_pass = timeout 60m $(ci_make) cpu_core-small-pass PASS=$(CI_BUILD)/$(1)
+ci_judge_start = timeout 10m $(ci_make) cpu_core-small-judge-start CI_JUDGE_CORES=$(CI_JUDGE_CORES)
+ci_judge = timeout 10m $(ci_make) cpu_core-small-judge PASS=$(CI_BUILD)/pass1 JUDGE_RUN=output \
     JUDGE_DB=$(CI_BUILD)/pass1/final.odb CI_JUDGE_CORES=$(CI_JUDGE_CORES)
-ci_null = timeout 30m $(ci_make) cpu_core-small-null PASS=$(CI_BUILD)/pass1 NULL=$(CI_BUILD)/null
-ci_judge_null = timeout 15m $(ci_make) cpu_core-small-judge JUDGE_RUN=null JUDGE_DB=$(CI_BUILD)/null/null.odb \
+ci_null = timeout 25m $(ci_make) cpu_core-small-null PASS=$(CI_BUILD)/pass1 NULL=$(CI_BUILD)/null
+ci_judge_null = timeout 10m $(ci_make) cpu_core-small-judge JUDGE_RUN=null JUDGE_DB=$(CI_BUILD)/null/null.odb \
     CI_JUDGE_CORES=$(CI_JUDGE_CORES)
 ci_coverage = timeout 1m $(PYTHON) tests/ci_coverage.py $(CI_BUILD)/pass1/summary.json tests/ci_coverage.tsv
 ci_bars = timeout 2m $(PYTHON) -m strathspey compare $(CI_BUILD)/judge-start/report.json \
     $(CI_BUILD)/judge-output/report.json --spread $(CI_BUILD)/judge-null/report.json
 # The judge shares its timing and audit work between the checks of one run, so a constraint fault's checks
 # run together, and the first listed check that catches it is reported.
-ci_faults = timeout 30m $(PYTHON) tests/faults/run.py --out $(CI_BUILD)/faults --jobs $(CI_FAULT_JOBS) \
-    --judge-cores $(CI_FAULT_JUDGE_CORES) --judge-together --unit-minutes 10 --judge-minutes 15
+ci_faults = timeout 10m $(PYTHON) tests/faults/run.py --out $(CI_BUILD)/faults --jobs $(CI_FAULT_JOBS) \
+    --judge-cores $(CI_FAULT_JUDGE_CORES) --judge-together --unit-minutes 5 --judge-minutes 7
 
 ci-tools:
 	$(call ci_step,tools,,$(ci_tools))
