@@ -494,99 +494,6 @@ proc eco::write_list {path lines} {
   close $channel
 }
 
-# Every routed signal net becomes a special net for the detailed router, with its wire copied as special
-# wires, so that the router sees only the nets without wires and keeps the others as obstructions. The
-# copies take a shape type other than NONE because the router extends a NONE box by half its width.
-proc eco::hold_routed {} {
-  set held {}
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set step [odb::new_dbWirePathShape]
-  foreach net [[block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    set copy [odb::dbSWire_create $net ROUTED]
-    odb::dbWirePathItr_begin $paths $wire
-    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-      while {[odb::dbWirePathItr_getNextShape $paths $step]} {
-        set shape [odb::dbWirePathShape_shape_get $step]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $copy $via $x $y STRIPE
-        } else {
-          odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
-        }
-      }
-    }
-    # The router destroys the wire of every net when it writes its result, special or not, so the wire is
-    # detached until the router is done. A held pin keeps no preferred access point, because the router
-    # rebuilds access points only for the pins it routes and would leave a held pin pointing at one it freed.
-    $wire detach
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-
-    # The router refuses a special net that has guides.
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $net setSpecial
-    lappend held [list $net $wire $copy $guides]
-  }
-  odb::delete_dbWirePathItr $paths
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $step
-  return $held
-}
-
-# A new guide goes to the head of its net's list, so the guides are made again in reverse order.
-proc eco::release {held} {
-  foreach item $held {
-    lassign $item net wire copy guides
-    odb::dbSWire_destroy $copy
-    $net clearSpecial
-    $wire attach $net
-    foreach guide [lreverse $guides] {
-      lassign $guide layer via box congested jumper term
-      set made [odb::dbGuide_create $net $layer $via $box $congested]
-      $made setIsJumper $jumper
-      $made setIsConnectedToTerm $term
-    }
-  }
-}
-
-# Detailed route of the nets without wires while every other wire is held; fails on any violation
-proc eco::detailed_held {prefix} {
-  variable session
-  set held [hold_routed]
-  puts "eco: holding the wires of [llength $held] nets"
-  set limit {}
-  if {[info exists session(held_end_iter)]} {
-    set limit [list -droute_end_iter $session(held_end_iter)]
-  }
-  set log $prefix.drt.log
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $prefix.drt.rpt -verbose 1 {*}$limit} message]
-  utl::teeFileEnd
-  release $held
-  if {$failed} {
-    fail "detailed_route with held wires failed: $message"
-  }
-  set violations [detailed_route_num_drvs]
-  if {$violations} {
-    fail "detailed_route with held wires left $violations violations"
-  }
-}
-
 # Reconnecting a pin marks its net for the incremental global route, which a destroyed wire does not.
 proc eco::mark_for_routing {names} {
   foreach name $names {
@@ -608,13 +515,8 @@ proc eco::route_and_write {prefix dirty before started} {
   lappend times global [expr {[clock milliseconds] - $started}]
 
   # detailed route, once more if a pin had no access point
-  set blocked {}
+  set blocked [detailed $prefix]
   set retried {}
-  if {[info exists session(held)] && $session(held)} {
-    detailed_held $prefix
-  } else {
-    set blocked [detailed $prefix]
-  }
   if {[llength $blocked]} {
     foreach pin $blocked {
       if {[catch {terminal $pin} term] || ![string match *_p_odb__dbITerm $term]} {
