@@ -306,5 +306,9 @@ that covers it exists and passes.
      - Routing rounds took 36 and 31 minutes at full size (the second for 6 destroyed nets) against 25, and a
        reduced round 15 minutes, because the detailed router works over the whole die in its first iterations.
      - high
-     - Route only the changed nets, or record three different attempts.
-     - open
+     - Route only the changed nets, or record three different attempts. First attempt: every wire that the
+       round keeps was held as a special net during ``detailed_route``. Only the changed nets moved, but the
+       detailed step was only 1.4 to 2 times faster on the reduced core, since pin access and the first iterations
+       still visit every tile, and the router left spacing markers against the held wires that it never counted;
+       a downsize round never converged (``runs/cpu_core_small/held_route.md``, not adopted).
+     - open (one attempt of three recorded)
