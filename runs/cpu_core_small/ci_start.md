@@ -35,8 +35,9 @@ checks it ran:
 | router violations | 0 |
 | wire length | 47,473 um |
 
-A scratch build of the same commit on 4 cores gave +85.5 ps at SS and 1,367.0 um2, so the flow's result moves
-slightly with its core count. The equivalence, routing, parasitics, electrical and slack checks passed. DRC and LVS
+The rehearsal of commit 7f21e64, with 12 cores for the flow, built the same start (the same figures to the last
+digit). A scratch build on 4 cores from an earlier text of the same RTL (the same logic, with other line numbers in
+the netlist's source attributes) gave +85.5 ps at SS and 1,367.0 um2. The equivalence, routing, parasitics, electrical and slack checks passed. DRC and LVS
 were not run on this start.
 
 ![placement](ci_start_placement.png)
