@@ -53,3 +53,66 @@ layout and equivalence checks on pass1's output:
 
 The judge's standard-cell leakage at TT on the output is 20,559.5 nW. CI does not judge its start, so the judge's
 reduction is not known for this start; the tool's own Liberty sum went from 34,129.6 to 24,186.2 nW (-29.1%).
+
+## Rehearsals on the 10,000-cell reduced core (commits 4f53add and 7f21e64)
+
+CI now runs on the reduced core of commit 00496e4 (about 10,000 cells, `runs/cpu_core_small/ci_start.md`), with
+the unit tests on six parallel workers, a fault run that stops at each fault's first catch, and the judge on the
+start, the output and a null edit, whose reports `compare` turns into the four bars. Both rehearsals ran `.ci/run`
+in a fresh clone with CI=true and an empty build folder, on this machine, beside other work (load average 9 to 15
+on 15 cores).
+
+The first, at commit 4f53add (HOME an empty folder), failed two steps. One unit test still expected the hold-cell
+count of the tiny fixture before it was rebuilt at a lower density, and both passes hit their 40-minute time-out in
+the fallback's verification, each printing `ci: pass1 timed out after 2400 s`. The test and the specification now
+give the new fixture's figures, and the time-outs were set from these step times.
+
+The second, at commit 7f21e64 (HOME empty, so `.ci/run` used its own), passed every step:
+
+    ci: tools pass 1, tiny pass 257, unit pass 197 (670 tests, 3 expected failures), flow pass 1535,
+    spef pass 6, judge-start pass 173, pass1 pass 1948, pass2 pass 1961, changes pass 0,
+    coverage fail 0 (known miss), judge pass 205, null pass 505, judge-null pass 147, bars pass 1,
+    faults pass 185; 4143 s in all
+    14 passed, 0 failed
+
+| step | seconds | time-out (min) |
+|---|---|---|
+| tiny | 257 | 10 |
+| unit | 197 | 10 |
+| flow (12 cores) | 1,535 | 60 |
+| judge-start | 173 | 10 |
+| pass1, pass2 (side by side) | 1,948, 1,961 | 60 |
+| judge (output) | 205 | 10 |
+| null | 505 | 25 |
+| judge-null | 147 | 10 |
+| faults | 185 | 10 |
+
+CI took 69 minutes, about three and a half times its 20-minute aim, against 132 minutes before. The longest chain
+is the flow, a pass, the null edit and its judge (1,535 + 6 + 1,948 + 505 + 147 s). The flow's route stage took 991
+s of its 1,535 (global route with the stock flow's power recovery and repair, then a detailed route of the whole
+block), and its other stages 544 s. Each pass spent 1,097 s in two routing rounds, because the detailed router
+works over the whole die however few nets change (about 9 minutes a round here), 314 s in decision rounds and
+273 s in its fallback. The null edit is another whole-die route (461 s in the router for 81 nets).
+
+Both passes fell back to flavor moves alone after the second routing round, as in the first rehearsal on the same
+start. After round 1 three edited endpoints, bus interface address register inputs that are the bus mode's
+worst at TT and FF, were 0.08 to 0.21 ps under their levels, and one geometric edit was reverted. After round 2 six
+were, the worst at bus/SS (415.31 ps for 416.50). The reduced configuration names no null-edit spread, so an edited
+endpoint must keep its level, and no routing round was left for the three reverts still needed. The output
+therefore holds 966 flavor steps and no downsize or removal, and the coverage check (listed as a known miss)
+failed on those two kinds; an earlier pass on a scratch build of the same start kept 66 downsizes and 16 removals
+(`build/ci/pass_m1`, not kept). The change lists (971 lines) and reports of the two passes were equal byte for
+byte, and the judge passed its 15 timing, layout and equivalence checks on the start, the output and the null edit.
+
+| bar | start | output | allowed | result |
+|---|---|---|---|---|
+| 1 standard-cell leakage TT (nW) | 16,695.4 | 11,023.7 (-34.0%) | <= 15,025.9 | pass |
+| 2 setup WNS func/SS (ps) | 84.44 | 84.78 | >= 84.35 (spread 0.08) | pass |
+| 2 setup WNS bus/SS (ps) | 416.60 | 416.66 | >= 415.68 (spread 0.92) | pass |
+| 3 hold, slew, capacitance | none | none | no new one | pass |
+| 4 standard-cell area (um2) | 1,378.35 | 1,378.35 | <= 1,378.35 | pass |
+
+The faults: F001 and F002 were caught by the fifth unit test run on their copies and F003 by the third, and F004
+and F005 by the judge's exceptions and sdc checks, run together on the reduced start, in 185 s in all. The pass
+counted 10 hold cells and removed none (4 kept for `no_slack`, 5 for `reroute_failed`, 1 for `hold_margin`).
+pytest-xdist was already installed on this machine, so its install line in `.ci/run` did not run here.
