@@ -241,7 +241,9 @@ that covers it exists and passes.
        synthesis, the full core's netlist unchanged); unit tests run on parallel workers; the tiny fixture is built in
        one session; a fault run stops at its first catch; each step's time-out is about twice its measured time and
        prints a line when it fires.
-     - the rehearsal of ``.ci/run`` in ``runs/ci/rehearsal.md`` (section on commit 4f53add)
+     - the rehearsals of ``.ci/run`` in ``runs/ci/rehearsal.md``: at commit 7f21e64 every step passed in 69
+       minutes, with time-outs of 159 minutes on the longest chain (done); the 20-minute aim is not met, since the
+       flow, the passes' routing rounds and the null edit each route the whole block (open)
    * - S14
      - A full-size pass spent about 105 minutes outside the router and extractor against an aim of 40, and the
        fallback repeated all 15 decision rounds (43 minutes). The specification gives no budget per step.
