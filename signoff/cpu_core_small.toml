@@ -45,7 +45,7 @@ reason = "a domain's reset is passed to the far side of each of its crossings th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_request_fifo.write_gray", "*u_request_fifo.read_gray", "*u_response_fifo.write_gray", "*u_response_fifo.read_gray", "*u_request_fifo.write_count[1]", "*u_response_fifo.read_count[2]"]
+from = ["*u_request_fifo.write_gray", "*u_request_fifo.read_gray", "*u_response_fifo.write_gray", "*u_response_fifo.read_gray", "*u_response_fifo.write_count[2]", "*u_response_fifo.read_count[2]"]
 reason = "Gray pointers of the asynchronous FIFOs; synthesis merged each Gray count's top bit with the binary count's, which is the same bit"
 
 [[crossing]]

@@ -44,3 +44,13 @@ were not run on this start.
 
 The picture (`python3 -m strathspey.picture`) shows L cells in orange, R in blue and SL in red, with the four SRAMs
 at the edges.
+
+## Logic checks
+
+CI judges the start with `--only timing,layout,equiv`. The judge's whole logic group was run once on the start
+that CI builds (run cpu_core_small-start-logic, commit 7566f91 with the fix below). Its first run failed
+`crossings`: with a two-entry request FIFO, synthesis no longer merges the request FIFO's Gray top bit with its
+count, and the response FIFO's write count now carries the merged top bit instead (`u_response_fifo.write_count[2]`
+into `u_write_pointer_sync.meta[2]`, unlisted in both modes). The list in `signoff/cpu_core_small.toml` names it
+now, and the rerun passed size, structure, equiv, crossings and rtl (2 of 4,737 compare points of `rtl` rest on
+20,000 random cycles, the caches' `fill_way_held`), with 10,035 cells synthesized.
