@@ -111,7 +111,8 @@ brought up to date at the commit that contains it.
   caches and their four SRAMs, both clock modes, the three clocks and every crossing. The full configuration
   still synthesizes to the frozen netlist byte for byte (SHA-256 e3aaa0ad..., `runs/cpu_core/synthesis_check.md`).
   The start that CI builds at 1000 ps has SS setup WNS +84.4 ps (8.4%, inside the window), FF hold WNS +12.4 ps,
-  and the judge passes its 15 timing, layout and equivalence checks (`runs/cpu_core_small/ci_start.md`).
+  and the judge passes its 15 timing, layout and equivalence checks and, run once, its five logic checks
+  (`runs/cpu_core_small/ci_start.md`).
 - The testbench runs all ten runs in three configurations (full, the 32-bit datapath with the multiplier, and the
   reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core), and each new check was
   seen to fail on a broken copy (commit 6115e01).
