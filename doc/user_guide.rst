@@ -1,0 +1,481 @@
+strathspey-eco user guide
+=========================
+
+strathspey-eco takes a block that has been placed, routed and extracted, and gives back the same block with less
+standard-cell leakage and the same timing. It moves cells to a slower threshold-voltage flavor (SL to L to R in
+ASAP7), narrows cells to a smaller drive, and removes buffers, hold buffers included, wherever every mode and corner
+keeps its slack above a floor. Flavor swaps need no routing. Downsizes and removals are handed to OpenROAD's router,
+the routed block is extracted and timed again, and an edit is kept only if it survives that. The result is a Tcl
+change list that can be replayed on the start database, the edited database, DEF and netlist, and a report with
+one row for every cell.
+
+A pass never inserts a cell and never moves one that it did not edit, because an edited cell is legalized with
+every other cell locked. The floorplan, the power grid and the ports stay as they are, and so do macros, taps, tie
+cells, fixed cells, cells that drive a clock and every instance marked dont_touch. Fill is taken out and placed
+again after each routing round. A buffer with a top-level port on its input or output net, or one that an SDC
+names, is never removed. The tool never writes to its inputs, and it calls no optimizing command of OpenROAD
+(``repair_timing``, ``repair_design`` or ``remove_buffers``). Faster flavors and larger drives appear only as
+repairs after routing, where rerouting cost a path its slack.
+
+We assume you know your block's flow and sign-off. This guide shows how to run the tool on it and how to read what
+comes out. The commands, rules and margins are defined in the specification (``doc/specification.rst``).
+
+Inputs
+------
+
+================================  ==================================================================================
+input                             what it must be
+================================  ==================================================================================
+database                          the OpenROAD database (``.odb``) after detailed routing and fill, with every
+                                  instance placed, every signal net routed and the supply nets connected
+netlist                           gate-level Verilog written from that database; cells without signal pins (taps,
+                                  fill, decaps) may be left out, but every other instance, master and connection
+                                  must agree with the database
+Liberty, per flavor and corner    every Liberty file of each flavor at each corner (R, L and SL at SS, TT and FF in
+                                  ASAP7), and the macro views (the SRAMs) of each corner
+SPEF, per corner                  the extracted parasitics of the database, one file per corner, with the
+                                  database's net names
+SDC, one per mode                 the sign-off constraints of each mode, as the timer reads them
+extraction rules, per corner      the rules that the tool extracts the routed block with after each routing round
+router layers                     the lowest and highest signal routing layer of the flow, and the flow's layer RC
+                                  script
+================================  ==================================================================================
+
+The master names must tell family, drive and flavor apart by a regular expression. In ASAP7, ``NAND2xp5_ASAP7_75t_SL``
+is family ``NAND2``, drive ``xp5`` and flavor ``SL``. Cells of one family must have the same function and pins in
+every flavor and drive, and the same footprint in every flavor of one drive. ``check`` verifies this, so another
+library with several Vt flavors can be used as long as it follows the same scheme.
+
+A block from the stock ORFS flow is nearly ready. The tiny fixture (``tests/cases/tiny/flow/final.tcl``) shows the
+last steps: ``global_connect`` and ``write_db`` on the filled database, ``write_verilog -remove_cells`` with the
+masters that have no signal pin, and ``extract_parasitics`` followed by one ``write_spef`` per corner. ASAP7 ships one
+set of extraction rules, so its three SPEF files are equal.
+
+The tool needs ``openroad`` on ``PATH``, Python 3.11 with NumPy, and ``FLOW_HOME`` pointing at the ORFS ``flow``
+folder if the configuration names kit files through it. It runs from a checkout of this repository, with
+``PYTHONPATH`` set to the checkout:
+
+.. code-block:: shell
+
+   export PYTHONPATH=/path/to/strathspey-eco
+   python3 -m strathspey check my_block.toml
+
+Configuration
+-------------
+
+One TOML file describes a block. Paths count from the folder of the file, and ``$FLOW_HOME`` or any other
+environment variable is expanded. Every table below is required, and an unknown key is an error, so a misspelled
+key never goes unnoticed. The example is a complete configuration for a block with two modes and the three ASAP7
+corners, whose flow results lie in ``results/`` beside it.
+
+.. code-block:: toml
+
+   # strathspey configuration of my_block
+
+   [design]
+   database = "results/my_block.odb"
+   netlist = "results/my_block.v"
+
+   [cells]
+   pattern = '^(?P<family>[A-Za-z0-9]+?)(?P<drive>x[0-9p]+f?|xp[0-9]+)_ASAP7_75t_(?P<flavor>R|L|SL)$'
+   dont_use = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"]
+   dont_touch = []
+   fill = ["FILLER*", "DECAP*"]
+   tap = ["TAPCELL*"]
+
+   [[corner]]
+   name = "SS"
+   role = "slow"
+   spef = "results/spef/SS.spef"
+   rc = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+
+   [corner.liberty]
+   R = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"]
+   L = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz"]
+   SL = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz"]
+
+   [[corner]]
+   name = "TT"
+   role = "typical"
+   spef = "results/spef/TT.spef"
+   rc = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+
+   [corner.liberty]
+   R = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"]
+   L = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz"]
+   SL = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz"]
+
+   [[corner]]
+   name = "FF"
+   role = "fast"
+   spef = "results/spef/FF.spef"
+   rc = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+
+   [corner.liberty]
+   R = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz"]
+   L = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz"]
+   SL = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+         "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz"]
+
+   [[mode]]
+   name = "func"
+   sdc = "sdc/my_block_func.sdc"
+
+   [[mode]]
+   name = "test"
+   sdc = "sdc/my_block_test.sdc"
+
+   [derate]
+   cell = 0.05
+   net = 0.05
+   single_view = 0.10
+
+   [margins]
+   timer = 1.0
+   route = 10.0
+   macro = 10.0
+   hold = 5.0
+   setup_keep = 0.0
+
+   [route]
+   threads = 4
+   rounds = 2
+   min_layer = "M2"
+   max_layer = "M7"
+   layer_rc = "$FLOW_HOME/platforms/asap7/setRC.tcl"
+
+   [limits]
+   rounds = 15
+
+``tests/cases/tiny/tiny.toml`` and ``tests/cases/cpu_core/strathspey_full.toml`` are two more, the second with
+SRAMs.
+
+========================  ==============================================================================
+table                     what it is for
+========================  ==============================================================================
+``[design]``              the database and the netlist written from it
+``[cells]``               ``pattern`` splits a master name into the groups ``family``, ``drive`` and
+                          ``flavor``, and a master that does not match is never edited. ``dont_use``
+                          lists masters that are never chosen, ``dont_touch`` instance patterns that are
+                          never edited, and ``fill`` and ``tap`` the physical masters, which the tool
+                          refills after routing
+``[[corner]]``            one table per corner, with a ``name`` and a ``role`` (``slow``, ``typical`` or
+                          ``fast``). Exactly one corner is typical, and its Liberty prices every move.
+                          ``liberty`` holds one list of files per flavor, with the flavor names of the
+                          pattern, and every flavor must be given at every corner. ``macro_liberty``
+                          (optional) lists the macro views of that corner, ``spef`` the block's
+                          parasitics and ``rc`` the extraction rules
+``[[mode]]``              one table per mode, with its ``name`` and one ``sdc`` file
+``[derate]``              early and late derates, as fractions, on every cell and net, and the larger one
+                          on macros that have a single view for every corner (``single_view``). They are
+                          set after the SDC is read, so they win over any derate the SDC sets
+``[margins]``             held-back slack in ps, explained below
+``[route]``               router threads, the most routing rounds in a pass, the signal layer range and
+                          the layer RC script
+``[limits]``              ``rounds`` is the most decision rounds before routing
+========================  ==============================================================================
+
+A scene is one mode at one corner, named ``MODE_CORNER`` (``func_SS``), and one OpenROAD process times each scene,
+so the example runs six of them side by side. Corner and mode names may hold only letters, digits, ``_``, ``.``
+and ``-``.
+
+The derates must be those of your sign-off, because the tool decides on its own timing and the judge measures
+with its own. The margins decide how close to its floor an edit may bring a path. The floor of a setup endpoint is
+the lower of its start slack and ``max(WNS0, 0) + setup_keep``, with WNS0 the scene's start WNS. The floor of a
+hold endpoint is the lower of its start slack and ``hold``. A move must keep every endpoint at or above its floor
+plus the margins, at every scene.
+
+==================  ========  ======================================================================================
+margin              example   meaning
+==================  ========  ======================================================================================
+``timer``           1 ps      the difference between the tool's timing and the judge's; measure it with
+                              ``survey --judge`` (below) and round up
+``route``           10 ps     extra room for downsizes and removals, which the router can cost slack
+``macro``           10 ps     extra room at endpoints and startpoints on a single-view macro
+``hold``            5 ps      the hold floor, since hold buffers sit on short nets that a reroute changes
+``setup_keep``      0 ps      slack above ``max(WNS0, 0)`` that you want to keep for later ECOs
+``merged_limit``    optional  a fraction (0.10) of the slew and capacitance limits kept free on the merged net
+                              of a removed buffer until it is routed
+``null_spread``     optional  the file that ``strathspey spread`` writes from a null-edit reroute; after routing
+                              it lets an endpoint lose the slack that rerouting alone moves
+==================  ========  ======================================================================================
+
+``setup_keep`` is the main knob of a block owner. With 0, every path may lose slack down to the block's worst
+slack, so the slack histogram of the block collapses toward WNS0. A few ps keep a little room for late changes,
+at the cost of leakage.
+
+Two ``[route]`` keys need a word. ``threads`` is also written into the change list, and a replay routes with the
+same number, so that the router runs as it did in the pass. ``layer_rc`` must name a readable file and is checked,
+but the present tool takes its estimates before routing from the extracted parasitics and does not source it.
+
+Running a pass
+--------------
+
+Check first. ``check`` reads every input, writes nothing, and prints what it found:
+
+.. code-block:: shell
+
+   python3 -m strathspey check my_block.toml
+
+A problem stops it with exit 2 and one line that names the key, file, net or master at fault, such as
+``strathspey: error: corner.SS.liberty.R: environment variable FLOW_HOME is not set``. The specification lists
+every such case under *Inputs and checks*. ``recover`` runs the same checks first and creates nothing before they
+pass.
+
+Then run the pass:
+
+.. code-block:: shell
+
+   python3 -m strathspey recover my_block.toml --out eco1
+
+``recover`` empties ``eco1`` before writing to it, and refuses a folder that holds the configuration or any file
+that it names. A pass takes its time (about 3 hours on a 45,000-cell block, see the limits below), so follow it
+with ``tail -f eco1/work/progress.log``, which has the time of day of every step, round and trim. At the end the
+command prints the standard-cell leakage before and after by the tool's own Liberty sum.
+
+==================  ===============================================================================================
+file                contents
+==================  ===============================================================================================
+``changes.tcl``     the change list
+``final.odb``       the edited database, routed, filled and with supplies connected
+``final.def``       the same in DEF
+``final.v``         the edited netlist
+``report.tsv``      one row per cell
+``summary.json``    leakage, area and timing before and after, counts by action and reason, the step times
+``pass.log``        the pass log without times, the same from run to run
+``work/``           the workers' timing files, each routing round's database, logs and checker reports, and
+                    ``progress.log``
+==================  ===============================================================================================
+
+The change list is plain Tcl on the tool's ECO procedures. It names the start database, netlist and configuration
+by SHA-256 and holds one ``eco_swap_master`` or ``eco_remove_buffer`` line per edit, in the rounds in which the pass
+made them, with an ``eco_route`` line after each routing round. Replay it to rebuild the output from the start:
+
+.. code-block:: shell
+
+   python3 -m strathspey replay eco1/changes.tcl --config my_block.toml --out eco1_replay
+   cmp eco1/final.v eco1_replay/final.v
+
+``replay`` refuses a database whose SHA-256 differs from the one in the list, routes each round in a process of its
+own as the pass did, and ends with the router's checker and ``check_placement``. It exits 1 if either finds a
+problem. The replayed netlist is the pass's netlist. The same inputs also give the same change list byte for byte,
+so a second ``recover`` is a check of its own.
+
+Reading the report
+------------------
+
+``report.tsv`` has one row for every instance of the database, sorted by name, with ten tab-separated columns:
+instance, start and final master, action, reason, the limiting scene and its slack above floor, leakage at the
+typical corner before and after in nW, and whether the cell is a hold cell. These rows come from a pass on the tiny
+fixture (``make tiny``):
+
+.. code-block:: text
+
+   (to be filled from the try-out run)
+
+A changed cell shows its moves in ``action`` (``flavor_up``, ``downsize``, ``remove``, joined by ``+`` when a cell
+took more than one) and ``-`` as its reason. A cell left alone has action ``none`` and one reason:
+
+======================  ==============================================================================
+reason                  why the cell was left alone
+======================  ==============================================================================
+``no_slack``            every move broke a floor at the scene given
+``hold_margin``         a removal or move left a hold endpoint under its floor
+``max_slew``            every move broke a slew limit (also ``max_capacitance`` and ``max_fanout``)
+``no_smaller_member``   already the lowest-leakage flavor and the smallest drive allowed
+``dont_touch``          matched ``cells.dont_touch``, carries the dont_touch flag or is fixed
+``clock_network``       drives a clock in some mode
+``excluded_class``      macro, tap, fill, decap, tie or physical-only cell, or alone in its family
+``port_buffer``         a buffer on a top-level port's net, never removed
+``sdc_reference``       a buffer that an SDC names, never removed
+``reroute_failed``      its nets did not route clean, or the pass fell back to flavor moves
+======================  ==============================================================================
+
+A quick overview of where the leakage went comes from the report itself:
+
+.. code-block:: shell
+
+   awk -F'\t' 'NR > 1 {n[$4 " " $5]++} END {for (k in n) print n[k], k}' eco1/report.tsv | sort -rn
+   awk -F'\t' '$5 == "no_slack" {print $6, $7, $1}' eco1/report.tsv | sort -k2n | head
+
+The second command lists the cells held back by slack, tightest first. A cell held back at 0.4 ps above its floor is
+one that the margins kept, and one at 40 ps is usually limited by another endpoint that it shares a path with.
+
+``summary.json`` holds the totals. Leakage and area come with and without the macros, and the bars use the figures
+without them (``standard_cell_leakage_start_nw`` and ``standard_cell_leakage_final_nw``). ``scenes_start`` and
+``scenes_final`` give each scene's setup and hold WNS and TNS in ps, ``actions`` and ``reasons`` count the report's
+rows, ``hold_cells`` counts the hold buffers found and what became of them, ``routing_rounds`` counts the rounds in
+the change list, and ``seconds`` gives the time of each step. From the same tiny pass:
+
+.. code-block:: text
+
+   (to be filled from the try-out run)
+
+Every figure here is the tool's own. They predict the sign-off figures closely but do not replace them (see
+`Judging the result`_).
+
+When the pass falls back
+------------------------
+
+After the last routing round, every endpoint must be at its level and every pin within its limits, and the router's
+checker and the fresh check on new workers must be clean. If any of that fails, the pass does not give up. It goes
+back to the start database and chooses flavor moves alone, which need no routing, then verifies that result from
+scratch. The outputs are written as before, and the pass exits 0. You can tell a fallback by these signs:
+
+* ``pass.log`` has the line ``falling back to the start database with flavor moves alone``;
+* ``summary.json`` has ``routing_rounds`` 0 and a ``fallback`` entry under ``seconds``;
+* the change list has no ``eco_route`` line, and every cell that had a downsize or removal candidate is reported
+  ``reroute_failed``.
+
+A fallback is a valid result. It keeps every wire of the start and still saves most of the leakage in a block
+that started with many low-Vt cells. On the full-size test core (42,172 cells) the fallback saved 47.2% of the standard-cell
+leakage by the judge's figures, against 47.5% for the routed result that it replaced.
+
+The reason is in ``pass.log``, in the lines before the fallback:
+
+.. code-block:: text
+
+   after routing round 1: 4 endpoints under floor (4 edited) and 0 pins over a limit, 0 flavor repairs,
+   2 geometric reverts, 0 unresolved; worst u_pipeline.u_multiplier.sum\[190\]$_DFFE_PN_/D at func_SS
+   setup 110.56 ps for 110.99
+   ...
+   geometric reverts still needed after the last routing round
+
+Each post-route check names the endpoints under their level with the worst three, the repairs it tried, and the
+geometric edits it reverted for the next round. Other endings are ``routing round N stopped`` (the router or the
+extraction failed, with the log to read), ``after routing round N: ... still fail`` and ``fresh verification failed
+after routing``. The routing round's files are in ``work/route/roundN/``: ``routeN.summary`` counts the edits, the
+destroyed and changed nets and the router's time, ``routeN.drt.log`` is the router's log and ``routeN.drc*.rpt``
+its checker's markers. Each scene's timing after the round is ``work/workers/SCENE/timing_routedN.tsv``, with one
+``endpoint`` line per endpoint (pin, setup slack, hold slack, clock).
+
+What you can do then:
+
+* take the fallback's output as it is;
+* measure the null-edit spread (below), name it in ``margins.null_spread`` and run again. Without it, an edited
+  endpoint whose level is its own start slack cannot lose even a fraction of a ps to rerouting, which is what
+  happened in the example above;
+* raise ``route.rounds``, at the cost of a routing round each;
+* put the cells of a cone that keeps failing in ``cells.dont_touch``, so that the pass leaves that cone to its
+  start.
+
+Judging the result
+------------------
+
+The tool's timing is its own, so the result is judged by the sign-off tool (``signoff`` here) in fresh processes on
+three databases: the start, a null-edit reroute of the start, and the pass's output. The null edit is the start
+with the same nets rerouted and nothing changed, and shows how far the router alone moves timing:
+
+.. code-block:: shell
+
+   python3 -m strathspey reroute my_block.toml --from eco1 --out null1
+
+It rips up every net that the pass's routing rounds changed and routes them again in the same steps, then checks
+and extracts the result (``null1/null.odb``, ``null.def``, ``null.v`` and one SPEF per corner).
+
+The judge then runs on each of the three databases, with a configuration of your block like
+``signoff/cpu_core.toml``, which takes the database and its GDS as variables (``-D db=... -D gds=...``). The judge
+holds the GDS to the database, so each database is first streamed to GDS with the cell layouts of every flavor
+(``tests/cases/cpu_core/flow/stream_gds.py`` does this for ASAP7). The targets ``cpu_core-full-judge-start``,
+``-judge-null``, ``-judge-output`` and ``-compare`` in ``mk/cpu_core.mk`` show the whole sequence for the test core.
+``strathspey figures REPORT.json`` prints the figures of one judge run, and
+
+.. code-block:: shell
+
+   python3 -m strathspey spread judge-start/report.json judge-null/report.json --out null_spread.json
+   python3 -m strathspey compare judge-start/report.json judge-output/report.json --spread judge-null/report.json
+
+write the spread that ``margins.null_spread`` can name and compute the four bars. ``compare`` prints a table with
+one line per figure and exits 0 only if all four pass:
+
+==  ===========================================================================================
+#   bar
+==  ===========================================================================================
+1   standard-cell leakage at the typical corner at least 10% below the start, macros left out
+2   setup WNS and TNS in every mode and corner no worse than the start, beyond the null-edit spread
+3   no hold, max-slew or max-capacitance violation added
+4   standard-cell area no higher than the start
+==  ===========================================================================================
+
+A figure missing from a report fails its bar rather than counting as zero.
+
+Before the first pass on a new block, ``strathspey survey my_block.toml --out survey --judge judge-start/report.json``
+is worth running. It prints the start's flavor mix, the leakage that one flavor step could save on every cell whose
+step fits on its own (an upper bound), and the largest difference between the tool's and the judge's slack at
+matched endpoints, which is the basis of ``margins.timer``. The bound covers flavor steps alone, and downsizes
+and removals add to it, but a block whose bound is far under 10% has little to gain from a pass.
+
+Limits
+------
+
+The tool recovers leakage, and nothing else. It does not repair a block that fails timing at the start, adds no
+buffer and upsizes only to repair its own edits. It reads an OpenROAD database only, treats every master that the
+pattern does not match as fixed, needs every flavor at every corner and exactly one typical corner, and has no
+hold cells to remove without a fast corner. Clock-network cells are never edited, so the clock tree keeps its
+leakage.
+
+These are the known issues that a user meets. The README's known-issues table has the full list.
+
+========================  ==========================================================================================
+issue                     what to expect
+========================  ==========================================================================================
+routing time              the detailed router visits the whole die in its first iterations however few nets
+                          changed. On the 45,000-cell core a routing round took 36 minutes for 635 destroyed nets
+                          and 31 minutes for 6, and a whole pass with two rounds and a fallback 172 minutes
+decision time             the decision rounds took 44 minutes at 45,000 cells, over the 40-minute aim for a
+                          whole pass without routing. One trim can take back hundreds of moves for a single
+                          endpoint
+memory                    at 45,000 cells the pass peaked at 37.7 GB with the router (14.4 GB), six workers and
+                          the controller resident together, so it needs most of a 47 GB machine. Every added
+                          mode or corner adds a worker
+leakage figure            the tool prices moves with the Liberty mean of each cell's states, and reads about 9%
+                          above the judge's state-weighted leakage (97.26 against 89.00 uW on the core's
+                          baseline). Only the judge's figure counts for bar 1, and the tool's ranking of moves can
+                          differ from the judge's on a block with little slack
+fallback at full size     the only full-size pass so far fell back to flavor moves (see above). It ran before an
+                          edited endpoint was allowed the null-edit spread
+negative start slack      on a block that starts with negative WNS, an edited endpoint may still lose up to the
+                          scene's spread after routing, which can add to TNS over many endpoints, and
+                          ``slack_ps`` in the report is the raw slack rather than the slack above floor
+merged nets               the estimate of a removed buffer's merged net can read short of the routed result.
+                          ``margins.merged_limit`` (0.10 in the core's configuration) keeps those pins clear of
+                          their limits until routed, and a pin over its limit after routing reverts the edits on
+                          its net
+null-edit net set         ``reroute --from`` reroutes every net that the pass's rounds changed, which is more than
+                          the edits destroyed, so the spread is an upper estimate
+========================  ==========================================================================================
