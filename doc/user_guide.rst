@@ -2,12 +2,12 @@ strathspey-eco user guide
 =========================
 
 strathspey-eco takes a block that has been placed, routed and extracted, and gives back the same block with less
-standard-cell leakage and the same timing. It moves cells to a slower threshold-voltage flavor (SL to L to R in
-ASAP7), narrows cells to a smaller drive, and removes buffers, hold buffers included, wherever every mode and corner
-keeps its slack above a floor. Flavor swaps need no routing. Downsizes and removals are handed to OpenROAD's router,
-the routed block is extracted and timed again, and an edit is kept only if it survives that. The result is a Tcl
-change list that can be replayed on the start database, the edited database, DEF and netlist, and a report with
-one row for every cell.
+standard-cell leakage and its timing, hold and electrical limits intact. It moves cells to a slower threshold-voltage
+flavor (SL to L to R in ASAP7), narrows cells to a smaller drive, and removes buffers, hold buffers included, wherever
+every mode and corner keeps its slack above a floor. Flavor swaps need no routing. Downsizes and removals are handed
+to OpenROAD's router, the routed block is extracted and timed again, and an edit is kept only if it survives that. The
+result is a Tcl change list that can be replayed on the start database, the edited database, DEF and netlist, and a
+report with one row for every cell.
 
 A pass never inserts a cell and never moves one that it did not edit, because an edited cell is legalized with
 every other cell locked. The floorplan, the power grid and the ports stay as they are, and so do macros, taps, tie
@@ -48,8 +48,10 @@ library with several Vt flavors can be used as long as it follows the same schem
 
 A block from the stock ORFS flow is nearly ready. The tiny fixture (``tests/cases/tiny/flow/final.tcl``) shows the
 last steps: ``global_connect`` and ``write_db`` on the filled database, ``write_verilog -remove_cells`` with the
-masters that have no signal pin, and ``extract_parasitics`` followed by one ``write_spef`` per corner. ASAP7 ships one
-set of extraction rules, so its three SPEF files are equal.
+masters that have no signal pin, and ``extract_parasitics`` followed by one ``write_spef`` per corner. The SPEF
+should come from the same extraction as your sign-off's. ASAP7 ships one set of extraction rules, so its three SPEF
+files are equal, and its LEF gives the vias no resistance, so the fixture sets the values that the judge uses before
+it extracts.
 
 The tool needs ``openroad`` on ``PATH``, Python 3.11 with NumPy, and ``FLOW_HOME`` pointing at the ORFS ``flow``
 folder if the configuration names kit files through it. It runs from a checkout of this repository, with
@@ -191,11 +193,12 @@ table                     what it is for
 ``[design]``              the database and the netlist written from it
 ``[cells]``               ``pattern`` splits a master name into the groups ``family``, ``drive`` and
                           ``flavor``, and a master that does not match is never edited. ``dont_use``
-                          lists masters that are never chosen, ``dont_touch`` instance patterns that are
-                          never edited, and ``fill`` and ``tap`` the physical masters, which the tool
-                          refills after routing
+                          lists masters that are never chosen and ``dont_touch`` instance patterns that
+                          are never edited. ``fill`` and ``tap`` name the physical masters, and the fill
+                          masters are placed again after each routing round
 ``[[corner]]``            one table per corner, with a ``name`` and a ``role`` (``slow``, ``typical`` or
                           ``fast``). Exactly one corner is typical, and its Liberty prices every move.
+                          Hold buffers are recognized at the fast corners only.
                           ``liberty`` holds one list of files per flavor, with the flavor names of the
                           pattern, and every flavor must be given at every corner. ``macro_liberty``
                           (optional) lists the macro views of that corner, ``spef`` the block's
@@ -235,9 +238,9 @@ margin              example   meaning
                               it lets an endpoint lose the slack that rerouting alone moves
 ==================  ========  ======================================================================================
 
-``setup_keep`` is the main knob of a block owner. With 0, every path may lose slack down to the block's worst
-slack, so the slack histogram of the block collapses toward WNS0. A few ps keep a little room for late changes,
-at the cost of leakage.
+``setup_keep`` is the main knob of a block owner. With 0, every path may lose slack down to its scene's worst
+slack (or to zero, where that is negative), plus the margins. A few ps keep room for late changes, at the cost of
+leakage.
 
 Two ``[route]`` keys need a word. ``threads`` is also written into the change list, and a replay routes with the
 same number, so that the router runs as it did in the pass. ``layer_rc`` must name a readable file and is checked,
@@ -246,13 +249,27 @@ but the present tool takes its estimates before routing from the extracted paras
 Running a pass
 --------------
 
-Check first. ``check`` reads every input, writes nothing, and prints what it found:
+To try the tool before your own block, ``make tiny`` builds a small routed block (``tiny_alu``, 2,689 instances
+with fill and taps, two modes) in ``build/tiny``. The output shown below comes from a configuration written for it
+from the example above, with 2 router threads, and the whole sequence ran in about 10 minutes on 2 cores.
 
-.. code-block:: shell
+Check first. ``check`` reads every input, writes nothing, and prints what it found. On the tiny block it took 50 s:
 
-   python3 -m strathspey check my_block.toml
+.. code-block:: text
 
-A problem stops it with exit 2 and one line that names the key, file, net or master at fault, such as
+   $ python3 -m strathspey check tiny_eco.toml
+   database .../build/tiny/tiny_alu.odb: 2689 instances of 128 masters, 1256 nets, 58 ports, placed and routed
+   netlist .../build/tiny/tiny_alu.v: agrees with the database
+   corner SS (slow): 606 cells (L 5 files, R 5 files, SL 5 files, 0 macro files), SPEF .../build/tiny/spef/SS.spef with 1232 nets
+   corner TT (typical): 606 cells (L 5 files, R 5 files, SL 5 files, 0 macro files), SPEF .../build/tiny/spef/TT.spef with 1232 nets
+   corner FF (fast): 606 cells (L 5 files, R 5 files, SL 5 files, 0 macro files), SPEF .../build/tiny/spef/FF.spef with 1232 nets
+   families: 94, flavors by leakage R L SL
+   single-view masters: none
+   mode func: .../tests/cases/tiny/sdc/tiny_func.sdc reads cleanly
+   mode alu: .../tests/cases/tiny/sdc/tiny_alu.sdc reads cleanly
+
+The flavor order runs from the lowest leakage to the highest, and a flavor step moves a cell one place to the
+left. A problem stops it with exit 2 and one line that names the key, file, net or master at fault, such as
 ``strathspey: error: corner.SS.liberty.R: environment variable FLOW_HOME is not set``. The specification lists
 every such case under *Inputs and checks*. ``recover`` runs the same checks first and creates nothing before they
 pass.
@@ -263,10 +280,16 @@ Then run the pass:
 
    python3 -m strathspey recover my_block.toml --out eco1
 
+On the tiny block this took 6 minutes 20 s and ended with
+
+.. code-block:: text
+
+   strathspey: pass written to eco1: standard-cell leakage 5018.1 nW -> 3612.2 nW (-28.0%), with macros 5018.1 nW -> 3612.2 nW
+
 ``recover`` empties ``eco1`` before writing to it, and refuses a folder that holds the configuration or any file
-that it names. A pass takes its time (about 3 hours on a 45,000-cell block, see the limits below), so follow it
-with ``tail -f eco1/work/progress.log``, which has the time of day of every step, round and trim. At the end the
-command prints the standard-cell leakage before and after by the tool's own Liberty sum.
+that it names. A pass takes its time (about 3 hours on the full-size test core, see the limits below), so follow it
+with ``tail -f eco1/work/progress.log``, which has the time of day of every step, round and trim. A pass that
+cannot finish exits 1 with a line ``strathspey: failed: ...`` on standard error.
 
 ==================  ===============================================================================================
 file                contents
@@ -284,7 +307,23 @@ file                contents
 
 The change list is plain Tcl on the tool's ECO procedures. It names the start database, netlist and configuration
 by SHA-256 and holds one ``eco_swap_master`` or ``eco_remove_buffer`` line per edit, in the rounds in which the pass
-made them, with an ``eco_route`` line after each routing round. Replay it to rebuild the output from the start:
+made them, with an ``eco_route`` line after each routing round:
+
+.. code-block:: tcl
+
+   # strathspey change list, written by strathspey recover
+   source $::env(STRATHSPEY_TCL)/eco.tcl
+   eco_begin -database a3a04d34... -netlist d9faf503... -config b27a16dd... -threads 2
+   # round 1
+   eco_swap_master _1045_ AND5x1_ASAP7_75t_R
+   eco_swap_master _1046_ AND3x1_ASAP7_75t_R
+   ...
+   eco_route 1
+   # final flavor round
+   ...
+   eco_end
+
+Replay it to rebuild the output from the start:
 
 .. code-block:: shell
 
@@ -292,33 +331,46 @@ made them, with an ``eco_route`` line after each routing round. Replay it to reb
    cmp eco1/final.v eco1_replay/final.v
 
 ``replay`` refuses a database whose SHA-256 differs from the one in the list, routes each round in a process of its
-own as the pass did, and ends with the router's checker and ``check_placement``. It exits 1 if either finds a
-problem. The replayed netlist is the pass's netlist. The same inputs also give the same change list byte for byte,
-so a second ``recover`` is a check of its own.
+own as the pass did, and ends with the router's checker and ``check_placement``. It exits 1 if either finds a problem.
+The replayed netlist is the pass's netlist. On the tiny block the replay took 2 minutes 7 s, and its ``final.v`` and
+``final.def`` were both equal to the pass's. The same inputs also give the same change list byte for byte, so a second
+``recover`` is a check of its own.
 
 Reading the report
 ------------------
 
 ``report.tsv`` has one row for every instance of the database, sorted by name, with ten tab-separated columns:
 instance, start and final master, action, reason, the limiting scene and its slack above floor, leakage at the
-typical corner before and after in nW, and whether the cell is a hold cell. These rows come from a pass on the tiny
-fixture (``make tiny``):
+typical corner before and after in nW, and whether the cell is a hold cell. ``column -t -s $'\t'`` lines it up.
+These rows come from the pass on the tiny block:
 
 .. code-block:: text
 
-   (to be filled from the try-out run)
+   instance                start_master         final_master         action              reason             scene    slack_ps  leakage_start_nw  leakage_final_nw  hold_cell
+   PHY_EDGE_ROW_0_Left_61  TAPCELL_ASAP7_75t_L  TAPCELL_ASAP7_75t_L  none                dont_touch         -        -         0                 0                 no
+   _1005_                  NOR2x1_ASAP7_75t_R   NOR2x1_ASAP7_75t_R   none                no_smaller_member  -        -         0.0820628         0.0820628         no
+   _1009_                  OR2x2_ASAP7_75t_SL   OR2x2_ASAP7_75t_SL   none                no_slack           func_SS  3.15      14.8181           14.8181           no
+   _1045_                  AND5x1_ASAP7_75t_SL  AND5x1_ASAP7_75t_R   flavor_up           -                  alu_FF   45.99     7.45054           0.0822591         no
+   _1081_                  NOR2x2_ASAP7_75t_SL  NOR2x1_ASAP7_75t_R   flavor_up+downsize  -                  func_FF  22.63     16.5382           0.0820628         no
+   clkbuf_0_clk            BUFx4_ASAP7_75t_L    BUFx4_ASAP7_75t_L    none                clock_network      -        -         1.17393           1.17393           no
+   hold311                 BUFx2_ASAP7_75t_R    BUFx2_ASAP7_75t_R    none                port_buffer        -        -         0.136426          0.136426          yes
+   input55                 BUFx2_ASAP7_75t_R    BUFx2_ASAP7_75t_R    none                hold_margin        func_SS  20.72     0.136426          0.136426          yes
+   place243                BUFx2_ASAP7_75t_L    BUFx2_ASAP7_75t_L    none                max_fanout         func_SS  300.52    1.34162           1.34162           no
 
 A changed cell shows its moves in ``action`` (``flavor_up``, ``downsize``, ``remove``, joined by ``+`` when a cell
-took more than one) and ``-`` as its reason. A cell left alone has action ``none`` and one reason:
+took more than one) and ``-`` as its reason, and its scene and ``slack_ps`` give the room left at its outputs as the
+last round saw it. A cell left alone has action ``none`` and one reason:
 
 ======================  ==============================================================================
 reason                  why the cell was left alone
 ======================  ==============================================================================
-``no_slack``            every move broke a floor at the scene given
+``no_slack``            every move broke a floor at the scene given, or no move was admitted before the
+                        rounds ran out (below)
 ``hold_margin``         a removal or move left a hold endpoint under its floor
 ``max_slew``            every move broke a slew limit (also ``max_capacitance`` and ``max_fanout``)
 ``no_smaller_member``   already the lowest-leakage flavor and the smallest drive allowed
-``dont_touch``          matched ``cells.dont_touch``, carries the dont_touch flag or is fixed
+``dont_touch``          matched ``cells.dont_touch``, carries the dont_touch flag or is fixed (the flow
+                        places its taps FIXED, so they appear here)
 ``clock_network``       drives a clock in some mode
 ``excluded_class``      macro, tap, fill, decap, tie or physical-only cell, or alone in its family
 ``port_buffer``         a buffer on a top-level port's net, never removed
@@ -326,28 +378,76 @@ reason                  why the cell was left alone
 ``reroute_failed``      its nets did not route clean, or the pass fell back to flavor moves
 ======================  ==============================================================================
 
-A quick overview of where the leakage went comes from the report itself:
+The counts by action and reason come straight from the report, and so does a list of the cells held back by
+slack, tightest first:
 
 .. code-block:: shell
 
    awk -F'\t' 'NR > 1 {n[$4 " " $5]++} END {for (k in n) print n[k], k}' eco1/report.tsv | sort -rn
-   awk -F'\t' '$5 == "no_slack" {print $6, $7, $1}' eco1/report.tsv | sort -k2n | head
+   awk -F'\t' '$5 == "no_slack" && $7 != "-" {print $7, $6, $1}' eco1/report.tsv | sort -n | head
 
-The second command lists the cells held back by slack, tightest first. A cell held back at 0.4 ps above its floor is
-one that the margins kept, and one at 40 ps is usually limited by another endpoint that it shares a path with.
+On the tiny block the first gives 154 ``flavor_up``, 5 ``flavor_up+downsize`` and, among the cells left alone, 1,508
+``excluded_class`` (fill, decaps and 53 tie cells), 446 ``no_smaller_member``, 376 ``no_slack``, 122 ``dont_touch``,
+36 ``port_buffer``, 36 ``hold_margin``, 5 ``clock_network`` and 1 ``max_fanout``.
+
+Note that ``slack_ps`` is the least slack above floor at the cell's own outputs, in the scene given. A flavor step
+also changes the cell's input capacitance, and so the delay of its driver and of every path through the driver's
+other loads, so a cell can be refused for a path that it is not on. A cell whose move was still waiting when the
+decision rounds ran out is reported ``no_slack`` as well. If ``pass.log`` shows the last decision rounds still
+admitting moves (``round15: 6 moves admitted``), raise ``limits.rounds``. On the tiny block, 40 rounds instead of 15
+ran until round 38 admitted nothing. Five cells that the 15-round pass had reported ``no_slack`` at 146 to 218 ps
+above floor took a flavor step, and one cell gave its step up, which saved 15.9 nW more (-28.3% in place of
+-28.0%) in 45 s more.
 
 ``summary.json`` holds the totals. Leakage and area come with and without the macros, and the bars use the figures
 without them (``standard_cell_leakage_start_nw`` and ``standard_cell_leakage_final_nw``). ``scenes_start`` and
 ``scenes_final`` give each scene's setup and hold WNS and TNS in ps, ``actions`` and ``reasons`` count the report's
 rows, ``hold_cells`` counts the hold buffers found and what became of them, ``routing_rounds`` counts the rounds in
-the change list, and ``seconds`` gives the time of each step. From the same tiny pass:
+the change list, ``seconds`` gives the time of each step, and ``log`` repeats ``pass.log``. From the same tiny pass:
 
 .. code-block:: text
 
-   (to be filled from the try-out run)
+    "hold_cells": {
+     "considered": 32,
+     "kept": {
+      "hold_margin": 17,
+      "port_buffer": 15
+     },
+     "removed": 0
+    },
+    ...
+    "routing_rounds": 1,
+    ...
+    "standard_cell_leakage_final_nw": 3612.213827920009,
+    "standard_cell_leakage_start_nw": 5018.13850671998
 
-Every figure here is the tool's own. They predict the sign-off figures closely but do not replace them (see
-`Judging the result`_).
+The tiny block has 32 hold buffers. The pass removed none of them, because 15 sit on ports and the other 17 keep
+fast-corner hold paths above their floors, so removing one would break a hold floor. A short script lays the scenes
+side by side:
+
+.. code-block:: shell
+
+   python3 - eco1/summary.json <<'END'
+   import json, sys
+   summary = json.load(open(sys.argv[1]))
+   for scene, start in summary["scenes_start"].items():
+       final = summary["scenes_final"][scene]
+       print(f"{scene:8s} setup WNS {start['setup_wns']:8.2f} -> {final['setup_wns']:8.2f}  "
+             f"hold WNS {start['hold_wns']:6.2f} -> {final['hold_wns']:6.2f} ps")
+   END
+
+.. code-block:: text
+
+   alu_FF   setup WNS   389.48 ->   390.17  hold WNS  13.87 ->  13.67 ps
+   alu_SS   setup WNS     8.92 ->     9.79  hold WNS  24.25 ->  23.99 ps
+   alu_TT   setup WNS   254.17 ->   254.97  hold WNS  18.19 ->  17.82 ps
+   func_FF  setup WNS   401.93 ->   402.81  hold WNS  13.87 ->  13.67 ps
+   func_SS  setup WNS    37.68 ->    39.02  hold WNS  24.25 ->  23.99 ps
+   func_TT  setup WNS   272.23 ->   273.30  hold WNS  18.19 ->  17.82 ps
+
+Every figure here is the tool's own. Its timing agreed with the judge's to 0.0005 ps at every endpoint when this was
+measured on the tiny block (``runs/tiny/timer_margin.md``), but its leakage is a Liberty sum that reads high (see
+`Limits`_), and only the judge's figures count (see `Judging the result`_).
 
 When the pass falls back
 ------------------------
@@ -355,18 +455,20 @@ When the pass falls back
 After the last routing round, every endpoint must be at its level and every pin within its limits, and the router's
 checker and the fresh check on new workers must be clean. If any of that fails, the pass does not give up. It goes
 back to the start database and chooses flavor moves alone, which need no routing, then verifies that result from
-scratch. The outputs are written as before, and the pass exits 0. You can tell a fallback by these signs:
+scratch. The outputs are written as before, and the pass exits 0. Only if that verification fails too does it
+exit 1, with the problems on standard error. You can tell a fallback by these signs:
 
 * ``pass.log`` has the line ``falling back to the start database with flavor moves alone``;
 * ``summary.json`` has ``routing_rounds`` 0 and a ``fallback`` entry under ``seconds``;
 * the change list has no ``eco_route`` line, and every cell that had a downsize or removal candidate is reported
-  ``reroute_failed``.
+  ``reroute_failed``, in place of any other reason (43 cells in the tiny example below, among them the 36
+  buffers that the normal pass keeps for ``hold_margin``).
 
 A fallback is a valid result. It keeps every wire of the start and still saves most of the leakage in a block
-that started with many low-Vt cells. On the full-size test core (42,172 cells) the fallback saved 47.2% of the standard-cell
-leakage by the judge's figures, against 47.5% for the routed result that it replaced.
+that started with many low-Vt cells. On the full-size test core (42,172 cells) the fallback saved 47.2% of the
+standard-cell leakage by the judge's figures, against 47.5% for the routed result that it replaced.
 
-The reason is in ``pass.log``, in the lines before the fallback:
+The reason is in ``pass.log``, in the lines before the fallback. The full-size core fell back on a setup miss:
 
 .. code-block:: text
 
@@ -376,20 +478,38 @@ The reason is in ``pass.log``, in the lines before the fallback:
    ...
    geometric reverts still needed after the last routing round
 
+and the tiny block, with its ``timer``, ``route`` and ``macro`` margins set to 0 and one routing round, on a hold
+miss:
+
+.. code-block:: text
+
+   routing round 1: clean (0 markers, 0 opens, 0 unrouted)
+   after routing round 1: 2 endpoints under floor (2 edited) and 0 pins over a limit, 0 flavor repairs, 1 geometric reverts, 0 unresolved; worst op_q\[2\]$_DFF_PN0_/D at alu_TT hold 4.60 ps for 4.90, op_q\[2\]$_DFF_PN0_/D at func_TT hold 4.60 ps for 4.90
+   geometric reverts still needed after the last routing round
+   falling back to the start database with flavor moves alone
+
 Each post-route check names the endpoints under their level with the worst three, the repairs it tried, and the
 geometric edits it reverted for the next round. Other endings are ``routing round N stopped`` (the router or the
 extraction failed, with the log to read), ``after routing round N: ... still fail`` and ``fresh verification failed
 after routing``. The routing round's files are in ``work/route/roundN/``: ``routeN.summary`` counts the edits, the
 destroyed and changed nets and the router's time, ``routeN.drt.log`` is the router's log and ``routeN.drc*.rpt``
-its checker's markers. Each scene's timing after the round is ``work/workers/SCENE/timing_routedN.tsv``, with one
-``endpoint`` line per endpoint (pin, setup slack, hold slack, clock).
+its checker's markers. Each scene's timing after the round is in ``work/workers/SCENE/timing_routedN.tsv``, with one
+``endpoint`` line per endpoint (pin, setup slack, hold slack, clock, in ps):
+
+.. code-block:: text
+
+   $ grep 'op_q\\\[2\\\]' eco_tight/work/workers/alu_TT/timing_routed1.tsv | grep ^endpoint
+   endpoint        op_q\[2\]$_DFF_PN0_/D   693.2005        4.6022  clk
+   endpoint        op_q\[2\]$_DFF_PN0_/RESETN      609.6385        77.2887 clk
 
 What you can do then:
 
 * take the fallback's output as it is;
-* measure the null-edit spread (below), name it in ``margins.null_spread`` and run again. Without it, an edited
-  endpoint whose level is its own start slack cannot lose even a fraction of a ps to rerouting, which is what
-  happened in the example above;
+* for a setup miss at an edited endpoint, measure the null-edit spread (below), name it in ``margins.null_spread``
+  and run again. Without it, an edited endpoint whose level is its own start slack cannot lose even a fraction of a
+  ps to rerouting, which is what happened on the full-size core. Hold keeps its level in any case;
+* keep ``margins.route`` at its 10 ps or raise it, since it holds downsizes and removals back from what routing can
+  cost, as the tiny block with its margins at zero shows;
 * raise ``route.rounds``, at the cost of a routing round each;
 * put the cells of a cone that keeps failing in ``cells.dont_touch``, so that the pass leaves that cone to its
   start.
@@ -406,7 +526,12 @@ with the same nets rerouted and nothing changed, and shows how far the router al
    python3 -m strathspey reroute my_block.toml --from eco1 --out null1
 
 It rips up every net that the pass's routing rounds changed and routes them again in the same steps, then checks
-and extracts the result (``null1/null.odb``, ``null.def``, ``null.v`` and one SPEF per corner).
+and extracts the result (``null1/null.odb``, ``null.def``, ``null.v`` and one SPEF per corner). On the tiny block
+it rerouted the 19 nets of the pass's one routing round in 1 minute 54 s and found them clean:
+
+.. code-block:: text
+
+   strathspey: null-edit reroute written to null1: 19 nets rerouted in 108.7 s, 0 markers, 0 opens
 
 The judge then runs on each of the three databases, with a configuration of your block like
 ``signoff/cpu_core.toml``, which takes the database and its GDS as variables (``-D db=... -D gds=...``). The judge
@@ -444,7 +569,7 @@ Limits
 ------
 
 The tool recovers leakage, and nothing else. It does not repair a block that fails timing at the start, adds no
-buffer and upsizes only to repair its own edits. It reads an OpenROAD database only, treats every master that the
+buffer and upsizes only as a repair after routing. It reads an OpenROAD database only, treats every master that the
 pattern does not match as fixed, needs every flavor at every corner and exactly one typical corner, and has no
 hold cells to remove without a fast corner. Clock-network cells are never edited, so the clock tree keeps its
 leakage.
@@ -455,20 +580,21 @@ These are the known issues that a user meets. The README's known-issues table ha
 issue                     what to expect
 ========================  ==========================================================================================
 routing time              the detailed router visits the whole die in its first iterations however few nets
-                          changed. On the 45,000-cell core a routing round took 36 minutes for 635 destroyed nets
+                          changed. On the full-size core a routing round took 36 minutes for 635 destroyed nets
                           and 31 minutes for 6, and a whole pass with two rounds and a fallback 172 minutes
-decision time             the decision rounds took 44 minutes at 45,000 cells, over the 40-minute aim for a
+decision time             the decision rounds took 44 minutes on the full-size core, over the 40-minute aim for a
                           whole pass without routing. One trim can take back hundreds of moves for a single
                           endpoint
-memory                    at 45,000 cells the pass peaked at 37.7 GB with the router (14.4 GB), six workers and
-                          the controller resident together, so it needs most of a 47 GB machine. Every added
-                          mode or corner adds a worker
+memory                    on the full-size core the pass peaked at 37.7 GB with the router (14.4 GB), six
+                          workers and the controller resident together, so it needs most of a 47 GB machine.
+                          Every added mode or corner adds a worker
 leakage figure            the tool prices moves with the Liberty mean of each cell's states, and reads about 9%
                           above the judge's state-weighted leakage (97.26 against 89.00 uW on the core's
                           baseline). Only the judge's figure counts for bar 1, and the tool's ranking of moves can
                           differ from the judge's on a block with little slack
-fallback at full size     the only full-size pass so far fell back to flavor moves (see above). It ran before an
-                          edited endpoint was allowed the null-edit spread
+fallback at full size     both full-size passes so far fell back to flavor moves (see above), and the first was
+                          stopped in its fallback by the out-of-memory killer on a machine shared with other
+                          runs. Both ran before an edited endpoint was allowed the null-edit spread
 negative start slack      on a block that starts with negative WNS, an edited endpoint may still lose up to the
                           scene's spread after routing, which can add to TNS over many endpoints, and
                           ``slack_ps`` in the report is the raw slack rather than the slack above floor
@@ -477,5 +603,6 @@ merged nets               the estimate of a removed buffer's merged net can read
                           their limits until routed, and a pin over its limit after routing reverts the edits on
                           its net
 null-edit net set         ``reroute --from`` reroutes every net that the pass's rounds changed, which is more than
-                          the edits destroyed, so the spread is an upper estimate
+                          the edits destroyed (720 against 641 on the full-size core), and a spread measured after
+                          one pass is used by later passes whose rounds change other nets
 ========================  ==========================================================================================

@@ -20,6 +20,8 @@ optimizing command of OpenROAD is called.
 
 ## Use
 
+The commands run from the repository's root, or from any folder with `PYTHONPATH` set to it.
+
     python3 -m pip install numpy
     python3 -m strathspey check CONFIG.toml
     python3 -m strathspey recover CONFIG.toml --out DIR
