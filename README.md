@@ -15,6 +15,7 @@ optimizing command of OpenROAD is called.
 |---|---|
 | `doc/specification.rst` | commands, configuration, worker protocol, floors and margins, moves and reasons, decision engine, pass control, change list, report, bars |
 | `doc/design_review.rst` | the review of the plan: each failing case, its fix and the test or run that covers it |
+| `doc/user_guide.rst` | for a block owner: inputs, configuration, check, recover and replay, the report and summary, fallbacks, judging the result, limits |
 | `doc/cpu_core.rst` | the CPU core test block: design, ports, clocks and modes, resets |
 | `runs/` | a short record of each run that decided something |
 
@@ -164,3 +165,5 @@ brought up to date at the commit that contains it.
 | pass time budget | a full-size pass spent about 105 minutes outside the router and extractor against the 40-minute aim, and the specification has no budget per step (review row S14); no full-size pass has run since |
 | spread from another net set | the full configuration reads run full-s4's null-edit spread, measured on other nets than a later pass routes (review row S15). A null edit inside the pass was proposed and reviewed, and its review found it unsound as it stood (an allowance taken before the last round, TNS, the workers' against the judge's spread), so it was not built |
 | determinism at full size | two passes give the same change list and report on the reduced core in every CI run, but no two full-size passes have been compared (review row S19) |
+| `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
+| `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
