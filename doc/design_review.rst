@@ -249,7 +249,8 @@ that covers it exists and passes.
        fallback repeated all 15 decision rounds (43 minutes). The specification gives no budget per step.
      - high
      - A budget table in the specification from the figures of a profiled full-size pass, and fixes at the causes
-       that the profile shows.
+       that the profile shows. A profiled reduced pass put 599 of its 873 s of decision rounds in full timing
+       dumps after every change and their parsing (``runs/cpu_core_small/pass_profile.md``).
      - open: no full-size pass has run since
    * - S15
      - The full configuration reads the null-edit spread of run full-s4, measured on that pass's 720 nets. A later
