@@ -644,6 +644,7 @@ def evaluate(records, graph, derate, derate_single_view, capture_endpoints, memo
     slew_low = np.full(slots, np.inf)
     delay_high = np.full(slots, -np.inf)
     delay_low = np.full(slots, np.inf)
+    driver_slower = np.full(count, np.inf)
     if len(a["move"]):
         x = slew[a["x"]]
         y = cap[a["y"]]
@@ -679,6 +680,16 @@ def evaluate(records, graph, derate, derate_single_view, capture_endpoints, memo
             delay_min[merged] = np.minimum(delay_min[merged], _delta_extreme(light_change[0], light_change[1], np.fmin)
                                            * early[a["view"][merged]])
             slew_min[merged] = np.minimum(slew_min[merged], _delta_extreme(light_change[2], light_change[3], np.fmin))
+
+            # The least the driver slows on the lightest merged net, for the removal's hold credit. The timing
+            # file gives the late slew alone and the early slew can be anything below it, so the change is
+            # also looked up at zero input slew and the smaller one counts.
+            at_zero = lookup("merged early", np.concatenate([heavy_ids[:, 0], heavy_ids[:, 1]] * 2),
+                             np.zeros(4 * len(merged)),
+                             np.concatenate([np.tile(y[merged], 2), np.tile(light, 2)])).reshape(4, -1)
+            zero_slew = (_delta_extreme(at_zero[2] - at_zero[0], at_zero[3] - at_zero[1], np.fmin)
+                         * early[a["view"][merged]])
+            np.minimum.at(driver_slower, a["move"][merged], np.minimum(delay_min[merged], zero_slew))
         np.maximum.at(slew_high, a["out"], _delta_extreme(change[2], change[3], np.fmax))
         np.minimum.at(slew_low, a["out"], slew_min)
         np.maximum.at(delay_high, a["out"], delay_max)
@@ -730,17 +741,20 @@ def evaluate(records, graph, derate, derate_single_view, capture_endpoints, memo
         entries_max.append(second_max)
         entries_min.append(second_min)
 
-    # removed buffers: their stage goes, for hold the path becomes as fast as the driver's output
+    # removed buffers: their stage goes, and for hold the driver's slower early arc pays back part of it
     r = {name: _array(values) for name, values in records.removal.items()}
     if len(r["move"]):
         first = _arc_ids(graph, r["driver"], r["input"])
         second = _arc_ids(graph, r["input"], r["output"])
         gone_max = _arc_values(graph.arc_max, first) + _arc_values(graph.arc_max, second)
-        gone_min = _arc_values(graph.arc_min, first) + _arc_values(graph.arc_min, second)
+        own_min = _arc_values(graph.arc_min, second)
+        gone_min = _arc_values(graph.arc_min, first) + own_min
+        slower = driver_slower[r["move"]]
+        credit = np.clip(np.where(np.isfinite(slower), slower, 0.0), 0.0, np.maximum(own_min, 0.0))
         entries_move.append(r["move"])
         entries_arc.append(second)
         entries_max.append(-gone_max)
-        entries_min.append(-gone_min)
+        entries_min.append(credit - gone_min)
 
     arc_pointer, arcs, delay_max, delay_min = _group_arcs(count, entries_move, entries_arc, entries_max, entries_min)
 

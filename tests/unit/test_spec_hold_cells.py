@@ -459,17 +459,7 @@ def directed(tmp_path_factory):
         monkeypatch.undo()
 
 
-# The engine counts the early loss of every arc that gets faster and no gain where the driver gets slower, so a
-# hold cell whose removal the driver's extra delay would pay for is refused with hold_margin.
-DRIVER_CREDIT = pytest.mark.xfail(strict=True, reason="the engine's hold estimate gives no credit for the driver's "
-                                  "slower early arc, so removed_hold is kept with hold_margin")
-
-
-def with_driver_credit(name):
-    return pytest.param(name, marks=DRIVER_CREDIT) if name == "removed_hold" else name
-
-
-@pytest.mark.parametrize("name", [with_driver_credit(name) for name in sorted(DIRECTED_ROWS)])
+@pytest.mark.parametrize("name", sorted(DIRECTED_ROWS))
 def test_directed_report_row(directed, name):
     _, _, out = directed
     row = read_rows(out / "report.tsv")[name]
@@ -484,7 +474,6 @@ def test_directed_hold_cells_are_exactly_the_marked_rows(directed):
     assert {row["hold_cell"] for row in rows.values()} == {"yes", "no"}
 
 
-@DRIVER_CREDIT
 def test_directed_summary_counts(directed):
     _, _, out = directed
     counts = json.loads((out / "summary.json").read_text())["hold_cells"]
@@ -503,7 +492,7 @@ def test_directed_summary_adds_up_to_the_report(directed):
     assert set(counts["kept"]) >= {"flavor_up", "port_buffer"}
 
 
-@pytest.mark.parametrize("name", [with_driver_credit("removed_hold"), "slowed_hold"])
+@pytest.mark.parametrize("name", ["removed_hold", "slowed_hold"])
 def test_removed_hold_cell_leaves_its_endpoints_above_floor(directed, name):
     databases, ends, _ = directed
     final = databases.outputs[-1][1]
