@@ -1,6 +1,8 @@
 """The design graph and per-scene timing as the workers write them."""
 
+import gc
 import math
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -205,6 +207,19 @@ def _number(path, number, text):
         raise InputError(f"{path}:{number}: not a number: {text!r}") from None
 
 
+# A timing file adds some 350,000 records and no reference cycles, so the collector is held off while one
+# is read. On the full-size core its passes over the growing heap took about a seventh of the read.
+@contextmanager
+def _collector_held():
+    enabled = gc.isenabled()
+    gc.disable()
+    try:
+        yield
+    finally:
+        if enabled:
+            gc.enable()
+
+
 class SceneTiming:
     def __init__(self, name, mode, corner):
         self.name = name
@@ -224,33 +239,60 @@ class SceneTiming:
             lines = path.read_text().splitlines()
         except OSError as error:
             raise InputError(f"{path}: {error.strerror}") from None
-        scene_seen = False
-        for number, line in enumerate(lines, 1):
-            if not line:
-                continue
-            kind = line.split("\t", 1)[0]
-            if kind == "pin":
-                fields = _fields(path, number, line, 14, kind)
-                values = [_number(path, number, text) for text in fields[2:]]
-                timing.pins[fields[1]] = PinTiming(*values)
-            elif kind == "arc":
-                _, source, target, delay_max, delay_min = _fields(path, number, line, 5, kind)
-                timing.arcs.append((source, target, _number(path, number, delay_max),
-                                    _number(path, number, delay_min)))
-            elif kind == "endpoint":
-                _, pin, setup, hold, clock = _fields(path, number, line, 5, kind)
-                timing.endpoints[pin] = (_number(path, number, setup), _number(path, number, hold), clock)
-            elif kind == "scene":
-                fields = _fields(path, number, line, 6, kind)
-                timing.wns, timing.tns, timing.hold_wns, timing.hold_tns = (
-                    _number(path, number, text) for text in fields[1:5])
-                timing.endpoint_count = int(_number(path, number, fields[5]))
-                scene_seen = True
-            else:
-                raise InputError(f"{path}:{number}: unknown record {kind!r}")
+        with _collector_held():
+            scene_seen = timing._read(path, lines)
         if not scene_seen:
             raise InputError(f"{path}: no scene record, so the file is incomplete")
         if timing.endpoint_count != len(timing.endpoints):
             raise InputError(f"{path}: the scene record counts {timing.endpoint_count} endpoints, "
                              f"the file lists {len(timing.endpoints)}")
         return timing
+
+    def _read(self, path, lines):
+        pins, arcs, endpoints = self.pins, self.arcs, self.endpoints
+        scene_seen = False
+        for number, line in enumerate(lines, 1):
+            fields = line.split("\t")
+            kind = fields[0]
+
+            # Well-formed records take the short way. Any other line goes to _record, which refuses
+            # it with its own message.
+            try:
+                if kind == "arc" and len(fields) == 5:
+                    arcs.append((fields[1], fields[2], float(fields[3]), float(fields[4])))
+                    continue
+                if kind == "pin" and len(fields) == 14:
+                    pins[fields[1]] = PinTiming(*map(float, fields[2:]))
+                    continue
+                if kind == "endpoint" and len(fields) == 5:
+                    endpoints[fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
+                    continue
+            except ValueError:
+                pass
+            if self._record(path, number, line):
+                scene_seen = True
+        return scene_seen
+
+    def _record(self, path, number, line):
+        """Read one line field by field, and tell whether it was the scene record."""
+        if not line:
+            return False
+        kind = line.split("\t", 1)[0]
+        if kind == "pin":
+            fields = _fields(path, number, line, 14, kind)
+            values = [_number(path, number, text) for text in fields[2:]]
+            self.pins[fields[1]] = PinTiming(*values)
+        elif kind == "arc":
+            _, source, target, delay_max, delay_min = _fields(path, number, line, 5, kind)
+            self.arcs.append((source, target, _number(path, number, delay_max), _number(path, number, delay_min)))
+        elif kind == "endpoint":
+            _, pin, setup, hold, clock = _fields(path, number, line, 5, kind)
+            self.endpoints[pin] = (_number(path, number, setup), _number(path, number, hold), clock)
+        elif kind == "scene":
+            fields = _fields(path, number, line, 6, kind)
+            self.wns, self.tns, self.hold_wns, self.hold_tns = (_number(path, number, text) for text in fields[1:5])
+            self.endpoint_count = int(_number(path, number, fields[5]))
+            return True
+        else:
+            raise InputError(f"{path}:{number}: unknown record {kind!r}")
+        return False

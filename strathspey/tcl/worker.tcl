@@ -478,7 +478,10 @@ proc sw::limit_report {flag} {
     set found [dict create]
     foreach line [split $text \n] {
         if {[scan $line "%s %f %f %f (%\[A-Z\])" pin limit value slack status] == 5} {
-            dict set found [db_pin_name $pin] [list $limit $value]
+            if {[string first \[ $pin] >= 0 || [string first \] $pin] >= 0} {
+                set pin [db_pin_name $pin]
+            }
+            dict set found $pin [list $limit $value]
         }
     }
     return $found
@@ -503,21 +506,30 @@ proc sw::timing {path} {
     fconfigure $file -buffering full -buffersize 4194304
 
     # pins
+    # The walk keeps every vertex with its pin for the arcs below, so the graph
+    # is iterated once. Only a name with brackets needs db_pin_name.
     set names [dict create]
     set constants [dict create]
     set drivers [dict create]
+    set walk {}
     set vertices [sta::vertex_iterator]
     while {[$vertices has_next]} {
-        set pin [[$vertices next] pin]
+        set vertex [$vertices next]
+        set pin [$vertex pin]
+        lappend walk $vertex $pin
         if {[dict exists $names $pin]} {
             continue
         }
-        set name [db_pin_name [sta::get_full_name $pin]]
+        set name [sta::get_full_name $pin]
+        if {[string first \[ $name] >= 0 || [string first \] $name] >= 0} {
+            set name [db_pin_name $name]
+        }
         dict set names $pin $name
-        if {[$pin is_driver]} {
+        set driver [$pin is_driver]
+        if {$driver} {
             dict set drivers $pin 1
         }
-        if {![write_pin $file $pin $name [dict exists $drivers $pin]]} {
+        if {![write_pin $file $pin $name $driver]} {
             dict set constants $pin 1
         }
     }
@@ -532,11 +544,9 @@ proc sw::timing {path} {
     }
     set net_early [expr {1.0 - $::scene(derate_net)}]
     set net_late [expr {1.0 + $::scene(derate_net)}]
+    # Derates by liberty port, which belongs to one master
     set derates [dict create]
-    set vertices [sta::vertex_iterator]
-    while {[$vertices has_next]} {
-        set vertex [$vertices next]
-        set from [$vertex pin]
+    foreach {vertex from} $walk {
         if {[dict exists $constants $from]} {
             continue
         }
@@ -579,11 +589,15 @@ proc sw::timing {path} {
         }
 
         if {!$wire} {
-            set cell [[[$from instance] liberty_cell] name]
-            if {![dict exists $derates $cell]} {
-                dict set derates $cell [cell_derate $cell]
+            set port [$from liberty_port]
+            if {$port eq "NULL" || $port eq ""} {
+                lassign [cell_derate [[[$from instance] liberty_cell] name]] early late
+            } else {
+                if {![dict exists $derates $port]} {
+                    dict set derates $port [cell_derate [[[$from instance] liberty_cell] name]]
+                }
+                lassign [dict get $derates $port] early late
             }
-            lassign [dict get $derates $cell] early late
         }
         dict for {to delays} $worst {
             lassign $delays delay_max delay_min
@@ -592,7 +606,6 @@ proc sw::timing {path} {
             }
         }
     }
-    $vertices finish
 
     # endpoints
     set setup [endpoint_slacks max $names]
