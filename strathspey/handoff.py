@@ -374,10 +374,23 @@ def route_round(start_db, edits, config, out_dir, round: int, *, threads: int | 
     script = folder / "edits.tcl"
     _edit_script(script, edits, threads or config.route.threads, [f"eco_route {round}"], database_hash)
     log = folder / "route.log"
-    seconds = run_openroad(script, folder, log, {"STRATHSPEY_ECO": str(folder.resolve())})
+    seconds = _route_then_check(script, folder, log, folder / f"route{round}")
     result = read_round(folder, round, [corner.name for corner in config.corners], log)
     result.seconds = seconds
     return result
+
+
+def _route_then_check(script: Path, folder: Path, log: Path, prefix: Path) -> float:
+    """The routing session, then its checker and extraction in a process of their own. The router keeps most
+    of its memory until it exits, so the two never run side by side."""
+    seconds = run_openroad(script, folder, log,
+                           {"STRATHSPEY_ECO": str(folder.resolve()), "STRATHSPEY_DEFER_CHECK": "1"})
+    job = Path(f"{prefix}.job.tcl")
+    if not job.exists():
+        raise RouteError(f"{job}: the routing session wrote no check job; see {log}")
+    seconds += run_openroad(TCL / "route.tcl", folder, Path(f"{prefix}.check.log"),
+                            {"STRATHSPEY_JOB": str(job.resolve())})
+    return seconds
 
 
 def reroute(start_db, nets_file, config, out_dir, *, threads: int | None = None) -> RouteResult:
@@ -390,7 +403,7 @@ def reroute(start_db, nets_file, config, out_dir, *, threads: int | None = None)
     script.write_text("\n".join([SOURCE, f"eco_begin -threads {threads or config.route.threads}",
                                  f"eco_reroute {_tcl_list([str(Path(nets_file).resolve())])}"]) + "\n")
     log = folder / "reroute.log"
-    seconds = run_openroad(script, folder, log, {"STRATHSPEY_ECO": str(folder.resolve())})
+    seconds = _route_then_check(script, folder, log, folder / "null")
     result = read_routed(folder / "null", "the null-edit reroute", [corner.name for corner in config.corners], log)
     netlist = folder / "null.v"
     if not netlist.exists() or not netlist.stat().st_size:

@@ -469,11 +469,86 @@ proc eco::blocked_pins {log} {
   return [lsort -unique $pins]
 }
 
+# Detailed-route iterations after the first, as the router schedules them on a routed database: worker
+# size in global-routing cells, offsets, maze iterations, route-shape, marker and fixed-shape costs (in
+# units of s = 8 and m = 32), marker decay and rip-up mode. Only the incremental ones follow the guides.
+namespace eval eco {
+  variable schedule {
+    7 {-2} 3 s s s 0.95 incremental
+    7 {-5} 3 s s s 0.95 incremental
+    7 {0 -1 -2 -3 -4 -5 -6} 8 s m 2s 0.95 drc
+    7 {0 -1 -2 -3 -4} 8 2s m 3s 0.95 drc
+    7 {-5 -6} 8 2s m 4s 0.95 drc
+    7 {-3} 8 s m 4s 0.95 all
+    7 {0 -1} 8 4s m 4s 0.95 drc
+    7 {-2 -3 -4} 8 4s m 10s 0.95 drc
+    7 {-5} 8 s m 10s 0.95 near
+    7 {-6} 8 4s m 10s 0.95 drc
+    5 {-2} 8 s m 10s 0.95 all
+    7 {0 -1 -2 -3} 8 8s 2m 10s 0.95 drc
+    7 {-4} 8 s m 50s 0.95 near
+    7 {-5 -6} 8 8s 2m 50s 0.95 drc
+    3 {-1} 8 s m 50s 0.95 all
+    7 {0 -1 -2} 8 16s 4m 50s 0.95 drc
+    7 {-3} 8 s m 50s 0.95 near
+    7 {-4 -5} 8 16s 4m 50s 0.95 drc
+    7 {-6} 8 16s 4m 100s 0.99 drc
+    3 {-2} 8 s m 100s 0.99 all
+    7 {0 -1} 16 16s 4m 100s 0.99 drc
+    7 {-2} 16 s m 100s 0.99 near
+    7 {-3 -4 -5 -6} 16 16s 4m 100s 0.99 drc
+    3 {0} 8 s m 100s 0.99 all
+    7 {0} 32 32s 8m 100s 0.999 drc
+    7 {-1} 32 s m 100s 0.999 near
+    7 {-2 -3 -4 -5 -6} 32 32s 8m 100s 0.999 drc
+    3 {-1} 8 s m 100s 0.999 all
+    7 {0} 64 s m 100s 0.999 near
+    7 {-1 -2 -3 -4 -5 -6} 64 64s 16m 100s 0.999 drc
+  }
+}
+
+proc eco::cost {token} {
+  regexp {^([0-9]*)([sm])$} $token -> factor unit
+  return [expr {($factor eq "" ? 1 : $factor) * ($unit eq "s" ? 8 : 32)}]
+}
+
+# Runs the detailed iterations one by one and returns how many steps it took. The router's first two
+# iterations route in every worker, whatever its markers. The first one has to, since it routes the
+# nets without wires, but the second would visit the whole die again for the few markers left, so an
+# empty step (its offset lies beyond the die) takes its place and the later ones visit only the workers
+# that hold markers.
+proc eco::route_steps {} {
+  variable schedule
+  set modes {drc 0 all 1 near 2 incremental 3}
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  if {[drt::detailed_route_num_drvs] == 0} {
+    return 1
+  }
+  drt::step_dr 7 1000000 3 8 8 8 0.95 3 1
+  set steps 2
+  foreach {size offsets maze drc marker fixed decay mode} $schedule {
+    foreach offset $offsets {
+      drt::step_dr $size $offset $maze [cost $drc] [cost $marker] [cost $fixed] $decay [dict get $modes $mode] \
+        [expr {$mode eq "incremental"}]
+      incr steps
+      if {[drt::detailed_route_num_drvs] == 0} {
+        return $steps
+      }
+    }
+  }
+  return $steps
+}
+
 # Runs the detailed router; returns the pins it could not reach, or {} when it finished
 proc eco::detailed {prefix} {
   set log $prefix.drt.log
   utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $prefix.drt.rpt -verbose 1} message]
+  set failed [catch {
+    detailed_route -output_drc $prefix.drt.rpt -verbose 1 -single_step_dr
+    set steps [route_steps]
+    drt::step_end
+    utl::report "eco: detailed route in $steps steps"
+  } message]
   utl::teeFileEnd
   if {!$failed} {
     return {}
@@ -580,6 +655,10 @@ proc eco::check_and_extract {prefix nets} {
     lappend lines [list set job(rc,$corner) $session(rc,$corner)]
   }
   write_list $job $lines
+  # The caller runs the job once this process has exited and freed the router's memory.
+  if {[info exists ::env(STRATHSPEY_DEFER_CHECK)] && $::env(STRATHSPEY_DEFER_CHECK) eq "1"} {
+    return
+  }
   set openroad [expr {[info exists session(openroad)] ? $session(openroad) : "openroad"}]
   set ::env(STRATHSPEY_JOB) $job
   exec $openroad -no_splash -no_init -exit [file join $::env(STRATHSPEY_TCL) route.tcl] >@ stdout 2>@ stderr
