@@ -197,6 +197,24 @@ def load_spread(config):
     return spread
 
 
+def load_spread_cap(config):
+    """Upper bounds (WNS, TNS) in ps by scene on the own null edit's allowance, or None without
+    margins.null_spread. A scene without tns_ps has no TNS bound."""
+    wns = load_spread(config)
+    if wns is None:
+        return None
+    data = json.loads(Path(config.margins.null_spread).read_text(encoding="utf-8"))
+    cap = {}
+    for scene, value in wns.items():
+        figures = data[scene]
+        tns = figures.get("tns_ps", math.inf) if isinstance(figures, dict) else math.inf
+        if not isinstance(tns, (int, float)) or isinstance(tns, bool) or math.isnan(tns) or tns < 0:
+            raise InputError(f"margins.null_spread: {config.margins.null_spread}: scene {scene} has tns_ps "
+                             f"{tns!r}, not a number of ps at or above zero")
+        cap[scene] = (value, float(tns))
+    return cap
+
+
 # Liberty
 
 def _read_one(path):

@@ -61,6 +61,7 @@ class MarginsConfig:
     setup_keep: float
     null_spread: str | None = None
     merged_limit: float = 0.0
+    spread_timer: float = 0.01
 
 
 @dataclass
@@ -309,10 +310,13 @@ def load_config(path, check_files=True, environment=None):
                                    for name in ("cell", "net", "single_view")))
 
     margin_names = ("timer", "route", "macro", "hold", "setup_keep")
-    margins = reader.table(data["margins"], "margins", margin_names + ("null_spread", "merged_limit"), margin_names)
+    margins = reader.table(data["margins"], "margins", margin_names + ("null_spread", "merged_limit", "spread_timer"),
+                           margin_names)
     margins_config = MarginsConfig(*(reader.number(margins, "margins", name, 0.0) for name in margin_names))
     if "merged_limit" in margins:
         margins_config.merged_limit = reader.number(margins, "margins", "merged_limit", 0.0, 1.0)
+    if "spread_timer" in margins:
+        margins_config.spread_timer = reader.number(margins, "margins", "spread_timer", 0.0)
     if "null_spread" in margins:
         margins_config.null_spread = reader.path(margins["null_spread"], "margins.null_spread")
 

@@ -110,6 +110,7 @@ class Broken:
     value: float
     required: float
     edited: bool = False
+    scene_limit: bool = False
 
     @property
     def shortfall(self):
@@ -149,6 +150,8 @@ class Engine:
         self.blocked = set()
         self.merged_nets = set()
         self.floors = None
+        self.start_figures = {}
+        self.scene_allowance = {}
         self.graphs = {}
         self.taint = {}
         self.setup_growth = None
@@ -174,6 +177,8 @@ class Engine:
     def snapshot(self, timings):
         """Fix the floors from the start timing of every scene (step 3)."""
         self.floors = Floors(self.netlist, timings, self.settings.setup_keep, self.settings.hold)
+        self.start_figures = {scene: {"setup_wns": timing.wns, "setup_tns": timing.tns}
+                              for scene, timing in sorted(timings.items())}
         count = len(self.netlist)
         self.setup_growth = np.ones(count)
         self.hold_growth = np.ones(count)
@@ -712,6 +717,13 @@ class Engine:
                     required = _required(before, level)
                     if value < required - SLACK_TOLERANCE:
                         broken.append(Broken(scene, path, check, value, required))
+            # A scene's setup WNS and TNS hold without the estimate tolerance, since bar 2 has none.
+            if self.start_figures:
+                named = {item.pin for item in broken if item.scene == scene and item.check == "setup"}
+                broken += [item for item in self.scene_failures({scene: timing}, self.start_figures,
+                                                                self.scene_allowance, scenes=[scene],
+                                                                mark_edited=False)
+                           if item.pin not in named]
             columns, present = pin_columns(netlist, timing)
             for check, row, limit_row, before, before_limit in (
                     ("max_slew", 6, 7, graph.slew, graph.slew_limit),
@@ -1011,7 +1023,7 @@ class Engine:
         broken = []
         for scene, _ in settings.scenes:
             graph, timing = graphs[scene], timings[scene]
-            allowance = settings.route if spread is None else spread.get(scene, settings.route)
+            allowance = 0.0 if spread is None else spread.get(scene, 0.0)
             for path in sorted(timing.endpoints):
                 setup, hold, _ = timing.endpoints[path]
                 pin = self.netlist.index[path]
@@ -1028,21 +1040,66 @@ class Engine:
                 if not checks:
                     continue
                 edited = bool(self.associated(graph, path, edited_moves, table))
+                # An endpoint below zero at the start gets no allowance, and one at or above zero never
+                # goes below it.
+                allowed = allowance if start_setup >= 0.0 else 0.0
                 for check, value, required in checks:
                     if not edited:
-                        required = (min(setup_required, self.floors.setup[scene][pin] - allowance)
+                        required = (min(setup_required, self.floors.setup[scene][pin] - allowed)
                                     if check == "setup" else min(required, 0.0))
+                        if check == "setup" and start_setup >= 0.0:
+                            required = max(required, 0.0)
                         if value >= required - SLACK_TOLERANCE:
                             continue
-                    elif check == "setup" and spread is not None and scene in spread:
+                    elif check == "setup" and allowed > 0.0:
                         # rerouting alone moves an edited endpoint as much as an unedited one
-                        required = setup_required - spread[scene]
+                        required = max(setup_required - allowed, 0.0)
                         if value >= required - SLACK_TOLERANCE:
                             continue
                     broken.append(Broken(scene, path, check, value, required, edited))
         return broken
 
-    def repair(self, broken, timings=None):
+    def scene_failures(self, timings, start_figures, allowance, graphs=None, scenes=None, mark_edited=True):
+        """Setup endpoints behind a scene whose WNS or TNS fell under the start's less its allowance.
+
+        allowance maps a scene to (WNS, TNS) in ps. A WNS loss names every endpoint under the scene's
+        limit; a TNS loss names every endpoint below zero that is worse than at the start.
+        """
+        found = {}
+        edited_moves = table = None
+        for scene in scenes if scenes is not None else [scene for scene, _ in self.settings.scenes]:
+            timing, start = timings[scene], start_figures[scene]
+            allow_wns, allow_tns = allowance.get(scene, (0.0, 0.0))
+            wns_limit = start["setup_wns"] - allow_wns
+            tns_limit = start["setup_tns"] - allow_tns
+            wns_low = math.isfinite(timing.wns) and math.isfinite(wns_limit) and timing.wns < wns_limit
+            tns_low = math.isfinite(timing.tns) and math.isfinite(tns_limit) and timing.tns < tns_limit
+            if not (wns_low or tns_low):
+                continue
+            for path in sorted(timing.endpoints):
+                setup = timing.endpoints[path][0]
+                pin = self.netlist.index.get(path)
+                if pin is None or not math.isfinite(setup):
+                    continue
+                start_setup = self.floors.start_setup[scene][pin]
+                required = None
+                if wns_low and setup < wns_limit:
+                    required = wns_limit
+                if tns_low and setup < 0.0 and math.isfinite(start_setup) and setup < start_setup:
+                    required = start_setup if required is None else max(required, start_setup)
+                if required is None:
+                    continue
+                edited = False
+                if mark_edited:
+                    if table is None:
+                        graphs = graphs if graphs is not None else self.build_graphs(timings)
+                        edited_moves = [move for moves in self.history.values() for move in moves]
+                        table = self._associations(edited_moves)
+                    edited = bool(self.associated(graphs[scene], path, edited_moves, table))
+                found[(scene, path)] = Broken(scene, path, "setup", setup, required, edited, scene_limit=True)
+        return [found[key] for key in sorted(found)]
+
+    def repair(self, broken, timings=None, flavor_only=frozenset()):
         """Repairs without routing for endpoints under their floors after routing.
 
         An edited endpoint first gets the start flavor back on the edited cells of its worst path, then
@@ -1050,6 +1107,8 @@ class Engine:
         An unedited endpoint is repaired by flavor alone, a faster one for setup and a slower one for hold.
         A pin over a limit gets the geometric edits on its net reverted, or where its net holds flavor
         edits alone, the start flavors of those cells back. reasons gives each revert's report reason.
+        Items whose (scene, pin, check) is in flavor_only get flavor repairs alone and are never charged a
+        revert or counted unresolved.
         """
         graphs = self.graphs if timings is None else self.build_graphs(timings)
         netlist = self.netlist
@@ -1142,7 +1201,7 @@ class Engine:
         admitted = {id(move) for move in flavor}
         for item, graph, taken in wanted:
             kept = sum(gain for move, gain in taken if id(move) in admitted)
-            if kept >= item.shortfall:
+            if kept >= item.shortfall or (item.scene, item.pin, item.check) in flavor_only:
                 continue
             if item.edited:
                 geometric = [move for move in self.associated(graph, item.pin, edited_moves, table)

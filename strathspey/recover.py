@@ -2,15 +2,16 @@
 
 import fnmatch
 import gc
+import math
 import re
 import shutil
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 from . import check, handoff, report, worker
 from .changelist import ChangeList, Edit, write_edit_file
-from .check import load_spread
+from .check import load_spread  # noqa: F401 (the configured spread's reader, also used by tests)
 from .config import load_config
 from .design import Design, SceneTiming
 from .engine import DECISIONS, Engine, Settings
@@ -19,6 +20,13 @@ from .outputs import check_output_folder
 
 FLAVOR_ONLY = ("flavor_up",)
 TRIM_LIMIT = 20
+
+# Seconds spent inside the decision steps, by kind, for the pass's cost lines (summary.json "costs").
+COSTS = {}
+
+
+def _cost(kind, seconds):
+    COSTS[kind] = COSTS.get(kind, 0.0) + seconds
 
 
 class Progress(list):
@@ -49,6 +57,9 @@ class Timer:
         now = time.monotonic()
         if self.progress is not None and name is not None:
             self.progress.note(f"step {name}")
+            if COSTS:
+                self.progress.note("costs so far: " + ", ".join(f"{kind} {value:.0f} s"
+                                                                 for kind, value in sorted(COSTS.items())))
         if self._step is not None:
             self.seconds[self._step] = self.seconds.get(self._step, 0.0) + now - self._start
         self._step, self._start = name, now
@@ -142,19 +153,25 @@ def read_design(pool, config):
 
 
 def read_timings(pool, tag):
+    begin = time.monotonic()
     files = pool.timing(f"timing_{tag}.tsv")
+    middle = time.monotonic()
     timings = {}
     for item in pool.workers:
         timings[item.name] = SceneTiming.from_file(str(files[item.name]), item.name, item.mode, item.corner)
+    _cost("timing dump (workers)", middle - begin)
+    _cost("timing parse (controller)", time.monotonic() - middle)
     return timings
 
 
 def apply_edits(pool, edits, folder, tag):
     if not edits:
         return
+    begin = time.monotonic()
     path = Path(folder) / f"edits_{tag}.txt"
     write_edit_file(path, edits)
     pool.apply(str(path))
+    _cost("apply (workers)", time.monotonic() - begin)
 
 
 # Decision rounds
@@ -166,7 +183,9 @@ def settle(engine, pool, timings, folder, tag, log):
         broken = engine.find_broken(timings)
         if not broken:
             return timings, reverts
+        begin = time.monotonic()
         undone = engine.trim(broken, timings)
+        _cost("trim choice (controller)", time.monotonic() - begin)
         log.append(f"{tag}: {len(broken)} under floor, {len(undone)} moves reverted")
         if undone:
             edits = [move.revert_edit() for move in undone]
@@ -191,7 +210,9 @@ def settle(engine, pool, timings, folder, tag, log):
 def decision_rounds(engine, pool, timings, config, folder, log, kinds, route, label):
     for number in range(1, config.limits.rounds + 1):
         tag = f"{label}{number}"
+        begin = time.monotonic()
         moves = engine.plan_round(timings, kinds=kinds, route=route)
+        _cost("plan (controller)", time.monotonic() - begin)
         log.append(f"{tag}: {len(moves)} moves admitted")
         if not moves:
             break
@@ -206,8 +227,8 @@ def final_swaps(engine, start_masters):
     return [edit for edit in engine.routing_edits() if edit.kind == "swap"]
 
 
-def verify(config, out, single_view, database, spef, engine, spread, resolved_start, start_graphs, log,
-           fresh_check=True):
+def verify(config, out, single_view, database, spef, engine, allowance, resolved_start, start_graphs,
+           start_figures, log, fresh_check=True):
     """Step 8: fresh workers on the written database, the router's checker and check_placement."""
     problems = []
     pool = start_workers(config, out / "verify", single_view, database, spef)
@@ -216,8 +237,7 @@ def verify(config, out, single_view, database, spef, engine, spread, resolved_st
         timings = read_timings(pool, "verify")
     finally:
         pool.quit()
-    broken = engine.post_route_check(timings, spread)
-    broken += [item for item in engine.find_broken(timings, start_graphs) if item.check not in ("setup", "hold")]
+    broken = _routed_failures(engine, timings, allowance, start_graphs, start_figures)
     for item in broken[:20]:
         problems.append(f"{item.scene} {item.pin} {item.check} {item.value:.2f} under {item.required:.2f}")
     if len(broken) > 20:
@@ -260,6 +280,7 @@ def total_area(engine, masters, leave_out=frozenset()):
 # The pass
 
 def run_pass(config_path, out_dir):
+    COSTS.clear()
     clock = Timer()
     clock.step("check")
     config = load_config(config_path)
@@ -271,7 +292,7 @@ def run_pass(config_path, out_dir):
         libraries = check.read_libraries(config)
         single_view = check.single_view_masters(config, libraries)
         families = _families_without_database(config, libraries)
-    spread = load_spread(config)
+    check.load_spread_cap(config)
 
     out = Path(out_dir)
     if out.exists():
@@ -283,7 +304,7 @@ def run_pass(config_path, out_dir):
     log = Progress(work / "progress.log")
     clock.progress = log
 
-    start, routed = _routed_pass(config, config_path, libraries, families, single_view, spread, work, log, clock)
+    start, routed = _routed_pass(config, config_path, libraries, families, single_view, work, log, clock)
     if routed is not None:
         engine, changes, database, final_timings = routed
     else:
@@ -294,8 +315,8 @@ def run_pass(config_path, out_dir):
         engine, changes, start_graphs, database, spef = _fallback(config, config_path, libraries, families,
                                                                    single_view, start.names, work, log)
         clock.step("verify")
-        problems, final_timings = verify(config, work, single_view, database, spef, engine, spread, start.resolved,
-                                         start_graphs, log)
+        problems, final_timings = verify(config, work, single_view, database, spef, engine, {}, start.resolved,
+                                         start_graphs, start.figures, log)
         if problems:
             (out / "pass.log").write_text("\n".join(log) + "\n")
             raise CheckFailed("fresh verification failed on the flavor-only fallback: " + "; ".join(problems[:5]))
@@ -324,9 +345,11 @@ def run_pass(config_path, out_dir):
         "reasons": _count(row.reason for row in rows if row.reason not in (None, "-")),
         "hold_cells": report.hold_cell_counts(rows),
         "routing_rounds": changes.text().count("\neco_route "),
+        "own_spread": start.own_spread,
         "log": log,
     }
     summary["seconds"] = clock.stop()
+    summary["costs"] = {kind: round(value, 1) for kind, value in sorted(COSTS.items())}
     report.write_summary(out / "summary.json", summary)
     (out / "pass.log").write_text("\n".join(log) + "\n")
     return summary
@@ -339,9 +362,10 @@ class Start:
     masters: dict
     names: set
     resolved: dict
+    own_spread: list = field(default_factory=list)
 
 
-def _routed_pass(config, config_path, libraries, families, single_view, spread, work, log, clock):
+def _routed_pass(config, config_path, libraries, families, single_view, work, log, clock):
     """Steps 2 to 8 with routing. Returns what the pass keeps of the start, and the engine, change list,
     database and final timing, or None in their place to fall back."""
     clock.step("load")
@@ -362,16 +386,17 @@ def _routed_pass(config, config_path, libraries, families, single_view, spread, 
         clock.step("decision rounds")
         start_graphs = engine.build_graphs(start_timings)
         timings = decision_rounds(engine, pool, start_timings, config, work, log, DECISIONS, True, "round")
-        outcome = _route_and_finish(engine, pool, timings, config, work, log, clock, changes, spread, start_graphs)
+        outcome = _route_and_finish(engine, pool, timings, config, work, log, clock, changes, start.figures,
+                                    start_graphs, start.own_spread)
     finally:
         pool.quit()
     if outcome is None:
         return start, None
 
-    database, spef = outcome
+    database, spef, allowance = outcome
     clock.step("verify")
-    problems, final_timings = verify(config, work, single_view, database, spef, engine, spread, resolved_start,
-                                     start_graphs, log)
+    problems, final_timings = verify(config, work, single_view, database, spef, engine, allowance, resolved_start,
+                                     start_graphs, start.figures, log)
     if problems:
         log.append("fresh verification failed after routing: " + "; ".join(problems[:5]))
         return start, None
@@ -393,26 +418,119 @@ def _families_without_database(config, libraries):
                           None)
 
 
-def _routed_failures(engine, timings, spread, start_graphs):
-    """Endpoints under their levels and pins over their limits after routing; a pin over its limit at
-    the start may stay there but not get worse."""
+def _routed_failures(engine, timings, allowance, start_graphs, start_figures=None):
+    """Endpoints under their levels, pins over their limits and scenes whose setup WNS or TNS fell, after
+    routing; allowance maps a scene to the (WNS, TNS) that it may lose, or to one figure for both. A pin
+    over its limit at the start may stay there but not get worse."""
+    allowance = {scene: value if isinstance(value, tuple) else (value, value) for scene, value in allowance.items()}
+    start_figures = start_figures if start_figures is not None else engine.start_figures
+    spread = {scene: allowance.get(scene, (0.0, 0.0))[0] for scene, _ in engine.settings.scenes}
     broken = engine.post_route_check(timings, spread)
+    seen = {(item.scene, item.pin, item.check) for item in broken}
+    broken += [item for item in engine.scene_failures(timings, start_figures, allowance, engine.graphs)
+               if (item.scene, item.pin, item.check) not in seen]
     broken += [item for item in engine.find_broken(timings, start_graphs) if item.check not in ("setup", "hold")]
     return broken
 
 
-def _route_and_finish(engine, pool, timings, config, work, log, clock, changes, spread, start_graphs):
-    """Steps 5 to 7. Returns the written database and its parasitics, or None to fall back."""
+def _excusable(engine, item):
+    """A scene's setup WNS or TNS, or the setup shortfall of an endpoint at or above zero at the start, no
+    larger than the router margin, which a null edit's spread can cover."""
+    if item.check != "setup":
+        return False
+    if item.shortfall > engine.settings.route:
+        return False
+    start = engine.floors.start_setup[item.scene][engine.netlist.index[item.pin]]
+    if math.isfinite(start) and start >= 0.0 and item.value < 0.0:
+        return False
+    return item.scene_limit or (math.isfinite(start) and start >= 0.0)
+
+
+def _describe(broken, label):
+    endpoints = [item for item in broken if item.check in ("setup", "hold")]
+    edited = sum(1 for item in endpoints if item.edited)
+    worst = sorted(broken, key=lambda item: (-item.shortfall, item.scene, item.pin))[:3]
+    return (f"{label}: {len(endpoints)} endpoints under their levels ({edited} edited) and "
+            f"{len(broken) - len(endpoints)} pins over a limit; worst "
+            + ", ".join(f"{item.pin} at {item.scene} {item.check} {item.value:.2f} ps for {item.required:.2f}"
+                        for item in worst))
+
+
+def _no_allowance(rounds, scenes, begin):
+    zero = {"wns_ps": None, "tns_ps": None, "allow_wns_ps": 0.0, "allow_tns_ps": 0.0}
+    return {"round": rounds, "clean": False, "seconds": round(time.monotonic() - begin, 1),
+            "scenes": {scene: dict(zero) for scene in scenes}}
+
+
+def _own_null_edit(engine, pool, config, work, log, clock, rounds, start_figures, cap):
+    """The start rerouted over the nets that routing rounds 1 to rounds changed, timed by the workers.
+    Returns the allowance by scene and the record for summary.json."""
+    clock.step("own null edit")
+    folder = work / f"null{rounds}"
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    names = set()
+    begin = time.monotonic()
+    scenes = [scene for scene, _ in engine.settings.scenes]
+    try:
+        for number in range(1, rounds + 1):
+            names.update((work / "route" / f"round{number}" / f"route{number}.nets").read_text().split())
+    except OSError as error:
+        log.append(f"own null edit after round {rounds}: no net list ({error.strerror}: {error.filename}); "
+                   f"no allowance")
+        return {}, _no_allowance(rounds, scenes, begin)
+    nets = folder / "listed.nets"
+    nets.write_text("".join(f"{name}\n" for name in sorted(names)))
+    pool.quit()
+    try:
+        result = handoff.reroute(config.design_database, nets, config, folder)
+    except (handoff.RouteError, OSError) as error:
+        log.append(f"own null edit after round {rounds} stopped: {error}; no allowance")
+        return {}, _no_allowance(rounds, scenes, begin)
+    if not result.clean:
+        log.append(f"own null edit after round {rounds} is not clean ({'; '.join(result.summary()[:3])}); "
+                   f"no allowance")
+        return {}, _no_allowance(rounds, scenes, begin)
+    record = {"round": rounds, "clean": True, "seconds": None, "scenes": {}}
+    pool.reload({item.name: (str(result.db), str(result.spef[item.corner])) for item in pool.workers})
+    null_timings = read_timings(pool, f"null{rounds}")
+    record["seconds"] = round(time.monotonic() - begin, 1)
+    allowance = {}
+    margin = config.margins.spread_timer
+    for scene in scenes:
+        start, null = start_figures[scene], null_timings[scene]
+        wns = abs(null.wns - start["setup_wns"])
+        tns = abs(null.tns - start["setup_tns"])
+        allow_wns = min(max(0.0, wns - margin), engine.settings.route)
+        allow_tns = min(max(0.0, tns - margin), engine.settings.route)
+        if cap is not None:
+            allow_wns, allow_tns = min(allow_wns, cap[scene][0]), min(allow_tns, cap[scene][1])
+        allowance[scene] = (allow_wns, allow_tns)
+        record["scenes"][scene] = {"wns_ps": round(wns, 4), "tns_ps": round(tns, 4),
+                                   "allow_wns_ps": round(allow_wns, 4), "allow_tns_ps": round(allow_tns, 4)}
+    widest = max(scenes, key=lambda scene: (allowance[scene][0], scene))
+    log.append(f"own null edit after round {rounds}: {len(names)} nets, clean; widest WNS allowance "
+               f"{allowance[widest][0]:.2f} ps at {widest}")
+    return allowance, record
+
+
+def _route_and_finish(engine, pool, timings, config, work, log, clock, changes, start_figures, start_graphs, own):
+    """Steps 5 to 7. Returns the written database, its parasitics and the accepted allowance, or None to fall
+    back. Every own null edit made is appended to own."""
     database = Path(config.design_database)
     spef = {corner.name: corner.spef for corner in config.corners}
+    cap = check.load_spread_cap(config)
     edits = engine.routing_edits()
     geometric = [edit for edit in edits if edit.kind != "swap" or _footprint_changes(engine, edit)]
-    round_number = 0
+    allowance = {}
     if geometric:
         for round_number in range(1, config.route.rounds + 1):
             clock.step("routing")
             changes.add_round(edits) if round_number == 1 else changes.add_reverts(edits)
             changes.add_route(round_number)
+            # The workers are started afresh on the routed database below, so none is kept beside the router.
+            pool.quit()
             try:
                 result = handoff.route_round(database, edits, config, work / "route", round_number)
             except handoff.RouteError as error:
@@ -422,56 +540,98 @@ def _route_and_finish(engine, pool, timings, config, work, log, clock, changes, 
             database, spef = result.db, result.spef
             log.append(f"routing round {round_number}: {'clean' if result.clean else 'not clean'}"
                        f" ({len(result.markers)} markers, {len(result.opens)} opens, {len(result.unrouted)} unrouted)")
+            routed = {item.name: (str(database), str(spef[item.corner])) for item in pool.workers}
+            last = round_number == config.route.rounds
 
+            # strict check
             clock.step("post-route check")
             failed = result.failed_instances() if not result.clean else []
-            pool.reload({item.name: (str(database), str(spef[item.corner])) for item in pool.workers})
+            pool.reload(routed)
+            repaired = []
             timings = read_timings(pool, f"routed{round_number}")
-            broken = _routed_failures(engine, timings, spread, start_graphs)
-            repair = engine.repair(broken, timings) if broken else None
-            reverts = list(repair.reverts) if repair else []
+            allowance = {}
+            broken = _routed_failures(engine, timings, allowance, start_graphs, start_figures)
+            if not broken and not failed:
+                break
             if broken:
-                edited = sum(1 for item in broken if item.edited)
-                over = sum(1 for item in broken if item.check not in ("setup", "hold"))
-                worst = sorted(broken, key=lambda item: (-item.shortfall, item.scene, item.pin))[:3]
-                log.append(f"after routing round {round_number}: {len(broken) - over} endpoints under floor "
-                           f"({edited} edited) and {over} pins over a limit, "
-                           f"{len(repair.flavor)} flavor repairs, {len(reverts)} geometric reverts, "
-                           f"{len(repair.unresolved)} unresolved; worst "
-                           + ", ".join(f"{item.pin} at {item.scene} {item.check} {item.value:.2f} ps for "
-                                       f"{item.required:.2f}" for item in worst))
-            if failed:
-                reverts += [move for move in engine.moves_on(failed) if move.geometric]
-            if repair is not None and repair.flavor:
-                apply_edits(pool, [move.edit() for move in repair.flavor], work, f"repair{round_number}")
-            if not reverts:
+                log.append(_describe(broken, f"after routing round {round_number}, strict"))
+
+            # failures that no spread excuses come first
+            soft = {(item.scene, item.pin, item.check) for item in broken if _excusable(engine, item)}
+            if failed or len(soft) < len(broken):
+                repair = engine.repair(broken, timings, soft)
+                reverts = list(repair.reverts) + [move for move in engine.moves_on(failed) if move.geometric]
+                log.append(f"after routing round {round_number}: {len(repair.flavor)} flavor repairs, "
+                           f"{len(reverts)} geometric reverts, {len(repair.unresolved)} unresolved")
+                if reverts:
+                    if last:
+                        log.append("geometric reverts still needed after the last routing round")
+                        return None
+                    edits = _next_round_edits(engine, reverts, repair, failed)
+                    continue
                 if not result.clean:
                     return None
+                repaired = [move.edit() for move in repair.flavor]
+                apply_edits(pool, repaired, work, f"repair{round_number}")
                 timings = read_timings(pool, f"repaired{round_number}")
-                broken = _routed_failures(engine, timings, spread, start_graphs)
-                if broken:
-                    log.append(f"after routing round {round_number}: {len(broken)} endpoints or pins still fail")
+                broken = _routed_failures(engine, timings, allowance, start_graphs, start_figures)
+                if any(not _excusable(engine, item) for item in broken):
+                    log.append(_describe(broken, f"after the repairs of round {round_number}"))
                     return None
-                break
-            if round_number == config.route.rounds:
-                log.append(f"geometric reverts still needed after the last routing round")
-                return None
-            unique = {id(move): move for move in reverts}
-            reasons = dict(repair.reasons) if repair else {}
-            reasons.update((name, "reroute_failed") for name in failed)
-            edits = engine.revert(list(unique.values()), "no_slack", reasons)
-            edits += [move.edit() for move in (repair.flavor if repair else [])]
-            edits = sorted(edits, key=lambda edit: edit.instance)
-            apply_edits(pool, edits, work, f"revert{round_number}")
+                if not broken:
+                    break
 
+            # setup shortfalls alone: the pass's own null edit sets the allowance
+            allowance, record = _own_null_edit(engine, pool, config, work, log, clock, round_number, start_figures,
+                                               cap)
+            own.append(record)
+            clock.step("post-route check")
+            pool.reload(routed)
+            apply_edits(pool, repaired, work, f"repair{round_number}_again")
+            timings = read_timings(pool, f"routed{round_number}_allowed")
+            broken = _routed_failures(engine, timings, allowance, start_graphs, start_figures)
+            if not broken:
+                break
+            log.append(_describe(broken, f"after routing round {round_number}, with the own allowance"))
+            repair = engine.repair(broken, timings)
+            log.append(f"after routing round {round_number}: {len(repair.flavor)} flavor repairs, "
+                       f"{len(repair.reverts)} geometric reverts, {len(repair.unresolved)} unresolved")
+            if repair.reverts:
+                if last:
+                    log.append("geometric reverts still needed after the last routing round")
+                    return None
+                allowance = {}
+                edits = _next_round_edits(engine, repair.reverts, repair, [])
+                continue
+            apply_edits(pool, [move.edit() for move in repair.flavor], work, f"repair{round_number}_allowed")
+            timings = read_timings(pool, f"repaired{round_number}_allowed")
+            broken = _routed_failures(engine, timings, allowance, start_graphs, start_figures)
+            if broken:
+                log.append(_describe(broken, f"after the repairs of round {round_number}"))
+                return None
+            break
+
+    # step 7
     clock.step("final flavor round")
+    engine.scene_allowance = dict(allowance)
     timings = read_timings(pool, "final_start")
     timings = decision_rounds(engine, pool, timings, config, work, log, FLAVOR_ONLY, False, "final")
     swaps = [edit for edit in engine.routing_edits() if edit.kind == "swap"]
     changes.add_final(swaps)
     clock.step("output")
     outputs = handoff.write_outputs(database, swaps, config, work / "output")
-    return outputs["odb"], spef
+    return outputs["odb"], spef, allowance
+
+
+def _next_round_edits(engine, reverts, repair, failed):
+    """Edits for the next routing round: the geometric reverts and the admitted flavor repairs. The workers
+    are started again on the next routed database, so nothing is applied to them here."""
+    unique = {id(move): move for move in reverts}
+    reasons = dict(repair.reasons) if repair else {}
+    reasons.update((name, "reroute_failed") for name in failed)
+    edits = engine.revert(list(unique.values()), "no_slack", reasons)
+    edits += [move.edit() for move in (repair.flavor if repair else [])]
+    return sorted(edits, key=lambda edit: edit.instance)
 
 
 def _footprint_changes(engine, edit):

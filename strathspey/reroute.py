@@ -121,7 +121,24 @@ def reroute(config_path, out_dir, nets_path=None, pass_dir=None):
         "outputs": {"odb": "null.odb", "def": "null.def", "v": "null.v",
                     "spef": {corner: path.name for corner, path in sorted(result.spef.items())}},
     }
+    own = own_null_edit(pass_dir, names) if pass_dir is not None else None
+    if own is not None:
+        summary["pass_null_def"] = str(own)
+        summary["same_as_pass_null"] = own.read_bytes() == (out / "null.def").read_bytes()
     report.write_summary(out / "summary.json", summary)
     if not result.clean:
         raise CheckFailed("the null-edit reroute is not clean: " + "; ".join(result.summary()))
+    if own is not None and not summary["same_as_pass_null"]:
+        raise CheckFailed(f"the null edit differs from the pass's own ({own}), so the router did not repeat "
+                          f"itself for the same nets, database and threads")
     return summary
+
+
+def own_null_edit(pass_dir, names):
+    """The DEF of the pass's own null edit over exactly these nets, or None where the pass made none."""
+    found = sorted((Path(pass_dir) / "work").glob("null[0-9]*"), key=lambda path: int(path.name[4:]))
+    for folder in reversed(found):
+        listed, database = folder / "listed.nets", folder / "null.def"
+        if listed.is_file() and database.is_file() and read_net_list(listed) == names:
+            return database
+    return None

@@ -72,9 +72,11 @@ def test_unedited_setup_drop_repaired_by_faster_flavor(tmp_path, planned):
 
 
 def test_unedited_drop_within_spread_is_accepted(tmp_path, planned):
+    # ru1 starts below zero, so no spread excuses its 0.5 ps loss after routing
     engine, block = planned
     after = routed(tmp_path, block, {"func_SS": {"ru1_capture/D": (-8.5, 300.0)}})
-    assert "ru1_capture/D" not in [item.pin for item in engine.post_route_check(after, SPREAD)]
+    found = [item for item in engine.post_route_check(after, SPREAD) if item.pin == "ru1_capture/D"]
+    assert [(item.scene, item.check, item.edited) for item in found] == [("func_SS", "setup", False)]
 
 
 def test_unedited_hold_drop_repaired_by_slower_flavor(tmp_path, planned):
@@ -225,7 +227,9 @@ def test_sibling_of_a_downsized_cell_counts_as_edited(tmp_path, downsized):
     broken = engine.post_route_check(drop(tmp_path, block, "routed"), SPREAD)
     pins = {(item.pin, item.edited) for item in broken}
     assert ("sib_capture/D", True) in pins
-    assert "far_capture/D" not in {pin for pin, _ in pins}
+    # far_capture starts at 100 ps, so it may not go below zero whatever the spread, and it is unedited
+    assert ("far_capture/D", False) in pins
+    assert ("far_capture/D", True) not in pins
 
 
 def test_trim_reverts_the_move_that_changed_a_drivers_net(tmp_path, downsized):

@@ -261,18 +261,25 @@ def test_clean_route_keeps_the_routed_result(tmp_path, monkeypatch):
     assert_routed_result_kept(result)
 
 
-# Unedited endpoints after routing, against the null-edit spread (R2)
-@pytest.mark.parametrize("endpoint, scene, change", [
-    ("ru1_capture/D", "func_SS", (-1.5, 0.0)),
-    ("hu1_capture/D", "func_FF", (0.0, -2.5)),
+# Unedited endpoints after routing (R2)
+# ru1 starts below zero, so no spread excuses a setup loss there and its faster flavor repairs it, while
+# hu1 keeps a hold slack above zero
+@pytest.mark.parametrize("endpoint, scene, change, repaired", [
+    ("ru1_capture/D", "func_SS", (-1.5, 0.0), True),
+    ("hu1_capture/D", "func_FF", (0.0, -2.5), False),
 ])
-def test_unedited_drop_within_spread_is_kept(tmp_path, monkeypatch, endpoint, scene, change):
+def test_unedited_drop_within_spread_is_kept(tmp_path, monkeypatch, endpoint, scene, change, repaired):
     result = run_pass(tmp_path, monkeypatch, routed={scene: {endpoint: change}})
     assert_routed_result_kept(result)
     name = endpoint.split("_")[0]
-    assert result.rows[name]["final_master"] == result.rows[name]["start_master"]
     setup, hold = result.slack(scene, endpoint)
     start_setup, start_hold = START[endpoint]
+    if repaired:
+        assert result.rows[name]["action"] == "flavor_down"
+        assert flavor(result.rows[name]["final_master"]) == "SL"
+        assert setup >= start_setup - 0.1 - 0.01
+        return
+    assert result.rows[name]["final_master"] == result.rows[name]["start_master"]
     assert setup == pytest.approx(start_setup + change[0], abs=0.05)
     assert hold == pytest.approx(start_hold + change[1], abs=0.05)
 

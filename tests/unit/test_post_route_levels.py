@@ -232,11 +232,11 @@ def test_edited_endpoint_below_floor_plus_timer_at_start_keeps_its_start_slack(r
 
 # Unedited endpoints after routing
 @pytest.mark.parametrize("spread, value, broken_here", [
-    # Floor of -8 ps less 1.5 ps of spread
-    (SPREAD, -9.2, False),
+    # The floor is the start slack of -8 ps, below zero, so no spread excuses a loss
+    (SPREAD, -9.2, True),
     (SPREAD, -9.9, True),
-    # No spread configured, so the route margin of 10 ps stands in
-    (None, -15.0, False),
+    # Without an allowance the check is strict, and the route margin no longer stands in
+    (None, -15.0, True),
     (None, -18.6, True),
 ], ids=["within_spread", "beyond_spread", "within_route_margin", "beyond_route_margin"])
 def test_unedited_setup_is_held_to_floor_less_spread(routed, spread, value, broken_here):

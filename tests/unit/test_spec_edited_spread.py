@@ -5,7 +5,9 @@ import pytest
 
 from blocks import RAM, ram_liberty
 from conftest import LIBERTY
-from fakes2 import Databases, install
+from fakes2 import Databases
+from fakes3 import Databases as NullEditDatabases
+from fakes3 import install
 from harness import DFF, base_block, write_config
 from test_pass_control import Pass, read_rows
 from test_post_route_levels import (CONFIG_CHANGES, HOLD_PS, KEEP_PS, PLAIN, RAM_LIBERTY, SCENES, SLACK_TOLERANCE,
@@ -95,8 +97,9 @@ def test_edited_hold_gets_no_spread(routed):
                                                                        abs=SLACK_TOLERANCE + 0.01)
 
 
-# Unedited endpoints keep floor less spread, or less the route margin
-@pytest.mark.parametrize("spread, broken_here", [(SPREAD, True), (None, False)], ids=["with_spread", "without"])
+# Unedited endpoints keep their floor: ru_capture starts below zero, so no spread excuses it, and the route
+# margin no longer stands in for a spread
+@pytest.mark.parametrize("spread, broken_here", [(SPREAD, True), (None, True)], ids=["with_spread", "without"])
 def test_unedited_setup_rule_is_unchanged(routed, spread, broken_here):
     engine, scenes = routed
     value = UNEDITED_FLOOR_PS - 4.0
@@ -104,7 +107,7 @@ def test_unedited_setup_rule_is_unchanged(routed, spread, broken_here):
     broken = moved_to(engine, scenes, "func_SS", UNEDITED, "setup", value, spread=spread)
     assert found(broken, UNEDITED) == ([("func_SS", "setup", False)] if broken_here else [])
     if broken_here:
-        assert item_at(broken, UNEDITED, "func_SS").required == pytest.approx(UNEDITED_FLOOR_PS - SPREAD_PS,
+        assert item_at(broken, UNEDITED, "func_SS").required == pytest.approx(UNEDITED_FLOOR_PS,
                                                                               abs=SLACK_TOLERANCE + 0.01)
 
 
@@ -139,8 +142,10 @@ def slack_without_buffer(folder):
 
 
 def run_pass(tmp_path, monkeypatch, with_spread):
-    # sb_capture lands 1 ps under floor plus timer margin at func_SS after routing
+    # sb_capture lands 1 ps under floor plus timer margin at func_SS after routing. The pass's own null
+    # edit moves func_SS WNS by the file's spread and the timer allowance with it, or moves nothing.
     drop = LEVEL_PS - 1.0 - slack_without_buffer(tmp_path / "probe")
+    own = {"func_SS": {"zq": (-(SPREAD_PS + 0.1), 0.0)}} if with_spread else {}
     changes = CONFIG_CHANGES if with_spread else CONFIG_CHANGES + (('null_spread = "spread/null.json"\n', ""),)
     config_path = write_config(tmp_path, changes)
     (tmp_path / RAM_LIBERTY).write_text(ram_liberty())
@@ -149,8 +154,8 @@ def run_pass(tmp_path, monkeypatch, with_spread):
 
     block = pass_block()
     block.write_verilog(tmp_path / "design" / "block.v")
-    databases = Databases(tmp_path / "stand_ins", tmp_path / "design" / "block.odb", block, PASS_START,
-                          routed={"func_SS": {SRAM_BUFFERED: (drop, 0.0)}})
+    databases = NullEditDatabases(tmp_path / "stand_ins", tmp_path / "design" / "block.odb", block, PASS_START,
+                                  routed={"func_SS": {SRAM_BUFFERED: (drop, 0.0)}}, nulls=[own])
     module = install(monkeypatch, databases, checked_with_ram)
     out = tmp_path / "out"
     module.run_pass(str(config_path), str(out))
