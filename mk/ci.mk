@@ -98,16 +98,17 @@ ci_make = env MAKEFLAGS= $(MAKE) --no-print-directory
 # Time-outs
 # Each is about twice the step's time in the last rehearsal (runs/ci/rehearsal.md), and less for the flow and
 # the passes, so that the longest chain (flow, parasitics, a pass, the null edit, its judge and the bars) stays at
-# 159 minutes, under CI's own limit, and a slow machine fails a step with a clear line.
+# 169 minutes, under CI's own limit, and a slow machine fails a step with a clear line. A pass may make two null
+# edits of its own besides its two routing rounds.
 ci_tiny = timeout 10m $(ci_make) tiny TINY_CORES=$(CI_TINY_CORES)
-ci_unit = timeout 10m $(PYTHON) -m pytest tests/unit -q -p no:cacheprovider -n $(CI_UNIT_WORKERS) --dist loadgroup
-ci_flow = timeout 60m $(ci_make) cpu_core-small CPU_CORE_SMALL_CORES=$(CI_FLOW_CORES)
+ci_unit = timeout 15m $(PYTHON) -m pytest tests/unit -q -p no:cacheprovider -n $(CI_UNIT_WORKERS) --dist loadgroup
+ci_flow = timeout 50m $(ci_make) cpu_core-small CPU_CORE_SMALL_CORES=$(CI_FLOW_CORES)
 ci_spef = timeout 2m $(ci_make) cpu_core-small-spef
-ci_pass = timeout 60m $(ci_make) cpu_core-small-pass PASS=$(CI_BUILD)/$(1)
+ci_pass = timeout 85m $(ci_make) cpu_core-small-pass PASS=$(CI_BUILD)/$(1)
 ci_judge_start = timeout 10m $(ci_make) cpu_core-small-judge-start CI_JUDGE_CORES=$(CI_JUDGE_CORES)
 ci_judge = timeout 10m $(ci_make) cpu_core-small-judge PASS=$(CI_BUILD)/pass1 JUDGE_RUN=output \
     JUDGE_DB=$(CI_BUILD)/pass1/final.odb CI_JUDGE_CORES=$(CI_JUDGE_CORES)
-ci_null = timeout 25m $(ci_make) cpu_core-small-null PASS=$(CI_BUILD)/pass1 NULL=$(CI_BUILD)/null
+ci_null = timeout 20m $(ci_make) cpu_core-small-null PASS=$(CI_BUILD)/pass1 NULL=$(CI_BUILD)/null
 ci_judge_null = timeout 10m $(ci_make) cpu_core-small-judge JUDGE_RUN=null JUDGE_DB=$(CI_BUILD)/null/null.odb \
     CI_JUDGE_CORES=$(CI_JUDGE_CORES)
 ci_coverage = timeout 1m $(PYTHON) tests/ci_coverage.py $(CI_BUILD)/pass1/summary.json tests/ci_coverage.tsv

@@ -38,6 +38,16 @@ FULL_RESULT := build/cpu_core/full/results/asap7/cpu_core/base
 FULL_SPEF_DIR := build/cpu_core/full/spef
 FULL_SPEFS := $(foreach corner,$(CPU_CORE_CORNERS),$(FULL_SPEF_DIR)/$(corner).spef)
 
+# $(call cpu_core_stamp,FILES): rewrite the target only when the hashes of FILES change
+# Two passes can check the stamp at once, so each writes its own temporary file and the rename is atomic.
+define cpu_core_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # $(call cpu_core_extract,DATABASE,SPEF FOLDER)
 define cpu_core_extract
 rm -rf $(2)
@@ -52,11 +62,20 @@ endef
 cpu_core-small-spef: $(SMALL_SPEFS)
 cpu_core-full-spef: $(FULL_SPEFS)
 
-$(SMALL_SPEFS) &: $(SMALL_RESULT)/6_final.odb tests/cases/cpu_core/flow/extract.tcl
-	$(call cpu_core_extract,$<,$(SMALL_SPEF_DIR))
+# Parasitics follow the content of the database and the script, not their dates, since a checkout is laid anew
+# each session. The stamp is rewritten only when a hash changes.
+$(SMALL_SPEF_DIR).inputs: FORCE
+	$(call cpu_core_stamp,$(SMALL_RESULT)/6_final.odb tests/cases/cpu_core/flow/extract.tcl)
+# The full start's stamp waits for the flow, which redoes only the stages whose inputs changed, so that a parallel
+# make of the release cannot extract a database that is not written yet.
+$(FULL_SPEF_DIR).inputs: FORCE | cpu_core-full
+	$(call cpu_core_stamp,$(FULL_RESULT)/6_final.odb tests/cases/cpu_core/flow/extract.tcl)
 
-$(FULL_SPEFS) &: $(FULL_RESULT)/6_final.odb tests/cases/cpu_core/flow/extract.tcl
-	$(call cpu_core_extract,$<,$(FULL_SPEF_DIR))
+$(SMALL_SPEFS) &: $(SMALL_SPEF_DIR).inputs
+	$(call cpu_core_extract,$(SMALL_RESULT)/6_final.odb,$(SMALL_SPEF_DIR))
+
+$(FULL_SPEFS) &: $(FULL_SPEF_DIR).inputs
+	$(call cpu_core_extract,$(FULL_RESULT)/6_final.odb,$(FULL_SPEF_DIR))
 
 # Full-size pass, null-edit reroute and the judge on each
 # The start is the frozen baseline. Each judge run streams its GDS with the R, L and SL layouts first.
@@ -64,7 +83,7 @@ FULL_CONFIG := tests/cases/cpu_core/strathspey_full.toml
 FULL_PASS := build/cpu_core/full/pass
 FULL_NULL := build/cpu_core/full/null
 FULL_JUDGE := build/signoff/cpu_core
-FULL_CHECKS ?= timing,layout,logic
+FULL_CHECKS ?= timing,layout,logic,decks
 FULL_JUDGE_CORES ?= 8
 
 # $(call cpu_core_full_judge,RUN,DATABASE,GDS)
@@ -113,6 +132,21 @@ cpu_core-full-compare:
 	$(PYTHON) -m strathspey compare $(FULL_JUDGE)-start/report.json $(FULL_JUDGE)-output/report.json \
 	    --spread $(FULL_JUDGE)-null/report.json
 
-# Every full-size result from a clean checkout: baseline, its judge and survey, the pass, the null edit and the bars
-cpu_core-release: cpu_core-full-judge-start cpu_core-full-survey cpu_core-full-judge-null cpu_core-full-judge-output
+# Every full-size result from a clean checkout: baseline, its judge and survey, the pass, the null edit and the bars.
+# The flow runs alone, since the flows underneath cannot take make's parallel jobs. The judge on the start then
+# runs beside the pass, and the judge on the output beside the null edit. Each step's start and end are logged
+# to build/cpu_core/release_times.log.
+release_step = echo "$$(date -u +%FT%TZ) $(1)" >> build/cpu_core/release_times.log
+cpu_core-release:
+	@mkdir -p build/cpu_core
+	@$(call release_step,start flow)
+	env MAKEFLAGS= $(MAKE) --no-print-directory cpu_core-full
+	@$(call release_step,start judge-start and pass)
+	$(MAKE) --no-print-directory -j 2 cpu_core-full-judge-start cpu_core-full-pass
+	@$(call release_step,start survey and null edit and judge-output)
+	$(MAKE) --no-print-directory -j 3 cpu_core-full-survey cpu_core-full-null cpu_core-full-judge-output
+	@$(call release_step,start judge-null)
+	$(MAKE) --no-print-directory cpu_core-full-judge-null
+	@$(call release_step,start compare)
 	$(MAKE) --no-print-directory cpu_core-full-compare
+	@$(call release_step,end)

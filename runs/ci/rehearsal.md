@@ -116,3 +116,26 @@ The faults: F001 and F002 were caught by the fifth unit test run on their copies
 and F005 by the judge's exceptions and sdc checks, run together on the reduced start, in 185 s in all. The pass
 counted 10 hold cells and removed none (4 kept for `no_slack`, 5 for `reroute_failed`, 1 for `hold_margin`).
 pytest-xdist was already installed on this machine, so its install line in `.ci/run` did not run here.
+
+## Rehearsals at commits f792923 and 9399ea7 (own null edit)
+
+`.ci/run` ran with CI=true and an empty HOME in a fresh clone of commit f792923, with an empty build folder and
+`CI_FLOW_CORES=8 CI_UNIT_WORKERS=4 CI_JUDGE_CORES=3`, beside a full-size pass. tools, tiny (305 s), unit (329 s),
+flow (2,231 s), spef, judge-start (317 s) and faults (260 s) passed, but pass2 failed at once: both passes checked
+the new parasitics stamp together and one lost the shared temporary file. Each make now writes its own temporary
+file (commit 9f030ac), and that rehearsal was stopped.
+
+A second clone, of commit 9399ea7, started with the reduced start of the first one (flow stamps current, so the flow
+step took 1 s) and the same settings, and every step passed in 5,088 s:
+
+    ci: tiny 348 s, unit 518 s, judge-start 327 s, pass1 4139 s, pass2 4161 s, changes 0 s, coverage 1 s,
+    judge 340 s, null 560 s, judge-null 379 s, bars 3 s, faults 262 s
+
+Each pass made its own null edit after routing round 1 (81 nets, widest allowance 0.96 ps at bus_SS), reverted
+one geometric edit for the icache tag SRAM's address pin, 0.05 ps short at func_TT, and passed round 2 with its
+second null edit (84 nets, 0.85 ps). The outputs kept 11 downsizes, 32 flavor steps with a downsize and 22
+removals, the two change lists and reports were equal, the judge's null edit equalled pass1's own byte for byte
+(`same_as_pass_null`), and the bars were met with standard-cell leakage at TT from 16,695.4 to 11,232.9 nW
+(-32.7%) and area from 1,378.35 to 1,375.13 um². The coverage check passed, so it is no longer a known miss. The
+passes took 69 minutes each on a machine shared with the full-size pass (load 12 to 20), so the pass time-out is
+now 85 minutes.
