@@ -248,43 +248,64 @@ that covers it exists and passes.
      - A full-size pass spent about 105 minutes outside the router and extractor against an aim of 40, and the
        fallback repeated all 15 decision rounds (43 minutes). The specification gives no budget per step.
      - high
-     - A budget table in the specification from the figures of a profiled full-size pass, and fixes at the causes
-       that the profile shows. A profiled reduced pass put 599 of its 873 s of decision rounds in full timing
-       dumps after every change and their parsing (``runs/cpu_core_small/pass_profile.md``).
-     - open: no full-size pass has run since
+     - A budget table in the specification (Time budget) with the measured figures of each step, and the decision
+       work counted by kind in ``summary.json`` (``costs``). A profiled reduced pass put 599 of its 873 s of
+       decision rounds in full timing dumps after every change and their parsing
+       (``runs/cpu_core_small/pass_profile.md``), and run full-s6 put 30.5 of its 43.4 minutes of decision rounds
+       there (21.1 dumping, 9.4 parsing). The reader is now 29% faster and the dump 5%, each checked byte for byte
+       on full-size files (``runs/cpu_core/timing_exchange.md``, ``test_timing_reader.py``).
+     - open: the decision rounds stay over their budget until the exchange sends only the pins that a change can
+       reach, which is not built; a fallback still starts its decision rounds again
    * - S15
      - The full configuration reads the null-edit spread of run full-s4, measured on that pass's 720 nets. A later
        pass routes other nets, and its bars are judged against its own null edit, whose spread can be smaller
        (func/SS 1.18 ps in full-s3 against 1.38 ps in full-s4), so an endpoint that the rule allows can still miss
        bar 2.
      - high
-     - The rule must not rest on a spread from another net set. A first proposal, a null edit inside the pass after
-       every routing round whose own spread replaces the configured one in the post-route check, was reviewed
-       before it was built and is not built as it stood. The review showed that an allowance taken after round 1
-       can turn into a fallback after round 2 when the union's spread is smaller (so the own spread may apply
-       after the last round only); that the WNS spread alone does not cover TNS where slack is negative; that the
-       workers' spread can differ from the judge's by twice the timer margin, ten times the 0.2 ps it would gain;
-       that the judge must keep its own null edit, since the router's repeatability at full size is not measured;
-       that the decision rounds would lose their measured router margin; and that a round would need two
-       detailed routes one after the other (120 to 144 minutes for two rounds at full size today).
-     - open
+     - The rule must not rest on a spread from another net set. A first proposal (a null edit inside the pass after
+       every round) was reviewed and not built: an allowance taken after round 1 could turn into a fallback after
+       round 2, TNS was not covered, the workers' spread could differ from the judge's, the router's repeatability
+       was not measured, and a round would need two detailed routes. The second proposal was reviewed too. Its
+       review found eight more cases, among them the estimate tolerance on top of the spread, TNS drifting in the
+       strict check and in the final flavor round, a null edit wasted where a revert follows anyway, endpoints
+       crossing zero, and the final flavor round and verification not bound by the allowance. The built version
+       (specification, Own null edit) checks strictly first, with each scene's WNS and TNS held without
+       tolerance after every batch as well, handles what no spread excuses first, and only then reroutes the
+       pass's own nets on the start and allows their spread less ``spread_timer``, never carried to the next
+       round. ``reroute --from`` fails where its DEF differs from the pass's own null edit.
+     - ``test_spec_own_null_edit.py`` (20 cases by a second author from the specification, all failing on the
+       previous code), seven older cases changed where the specification changed them; ``spread_timer`` from
+       ``runs/cpu_core/spread_timer.md`` (the workers' and the judge's WNS change agree within 0.0005 ps), 0.1 ps
+       until run full-s6 and 0.01 ps since (a value, not a step of the pass). A
+       reduced pass kept its routed edits after two null edits (``runs/cpu_core_small/own_null_edit.md``). Run
+       full-s6 made its own null edit over 698 nets (func_SS moved 1.56 ps, allowance 1.46 ps), and the multiplier
+       register input still fell 0.08 ps short at func_FF, so it went to a second round, fell short again and fell
+       back. The judge found round 2's routed database meeting all four bars against the pass's own null edit
+       (func/FF 0.02 ps inside the spread), so ``spread_timer`` alone decided it, and it is now rounded up to a
+       hundredth of a ps
+       (``runs/cpu_core/full_pass_s6.md``) (open until a full-size pass keeps its edits under the judge)
    * - S16
      - No record counted the hold cells a pass considered, removed or kept, and the specification did not say how
        a hold cell is recognized without a block's names.
      - medium
      - A hold cell is a data-path buffer whose early delay exceeds the start hold slack above floor after it at a
-       fast corner (specification, Hold cells). ``summary.json`` counts them and ``report.tsv`` marks them. The
-       engine gives no credit for the driver's slower early arc when a buffer goes, so a hold cell that only the
-       driver's extra delay would let go is kept with ``hold_margin``.
-     - ``test_hold_cells.py`` and ``test_spec_hold_cells.py`` (pass, with three expected failures for the driver's
-       credit); the reduced pass counts 4 hold cells and removes none; full-size counts and FF hold after routing
-       (open)
+       fast corner (specification, Hold cells). ``summary.json`` counts them and ``report.tsv`` marks them. A
+       removal's hold estimate now credits the driver's slower early arc on the lightest merged net, at most the
+       buffer's own early delay.
+     - ``test_hold_cells.py``, ``test_spec_hold_cells.py`` (its three expected failures for the credit now pass)
+       and ``test_hold_credit.py`` (the admitting case fails on the previous estimate); the tiny counts are
+       unchanged (32 considered, none removed), since its hold cells mostly drive one load. Full-size counts and
+       FF hold after routing: ``runs/cpu_core/full_pass_s6.md``
    * - S17
      - A full-size pass's process tree peaked at 37.7 GB (router 14.4 GB beside six resident workers and the
        controller), and run full-s3 was stopped by the kernel. The judge or CI cannot share the machine.
      - high
-     - The pass must peak at 24 GB at most.
-     - open
+     - The pass must peak at 24 GB at most. The workers now quit before each routing round and each null edit,
+       since they are started again on the routed database anyway. Run full-s6 still peaked at 28.8 GB at the end
+       of its null edit, because the routing session kept 12 GB while its checker and extraction ran in a child
+       process beside it. The checker and extraction now run after the routing session has exited.
+     - run full-s6 (``runs/cpu_core/full_pass_s6.md``) for the first part; the second part passed the unit tests
+       on the tiny fixture, and its full-size peak is not measured (open)
    * - S18
      - DRC and LVS were never run on a full-size pass output, although no new DRC violation is allowed wherever
        the tool changes the design.
@@ -313,5 +334,14 @@ that covers it exists and passes.
        round keeps was held as a special net during ``detailed_route``. Only the changed nets moved, but the
        detailed step was only 1.4 to 2 times faster on the reduced core, since pin access and the first iterations
        still visit every tile, and the router left spacing markers against the held wires that it never counted;
-       a downsize round never converged (``runs/cpu_core_small/held_route.md``, not adopted).
-     - open (one attempt of three recorded)
+       a downsize round never converged (``runs/cpu_core_small/held_route.md``, not adopted). Second attempt: the
+       router counts a marker in every tile in its iterations 0 and 1, so iteration 1 visits the whole die again
+       however little is left. The iterations now run one at a time with an empty step in place of iteration 1
+       (specification, Pass control). Third attempt: a costlier iteration 0 (more CPU, not adopted), and the clock
+       roots' double-spacing rule set aside while routing, which halved a two-net round but could let new wires
+       sit closer to a clock root than the rule asks (not adopted).
+     - ``runs/cpu_core_small/route_attempts.md``: the stepped router took a replayed round's detailed step from 938
+       to 833 s and a two-net round from 1,307 to 816 s with the same nets changed, clean;
+       ``test_route_steps_tiny.py`` (two of its three tests fail on the previous router script). Pin access and
+       iteration 0 still visit every tile, so the full-size round stays over 25 minutes (open, three attempts
+       recorded)

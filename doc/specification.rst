@@ -102,7 +102,8 @@ expands an environment variable (``$FLOW_HOME``, ``$PDK_ROOT``). An unknown key 
    hold = 5.0
    setup_keep = 0.0                     # raises every setup floor above max(WNS0, 0)
    merged_limit = 0.10                  # optional, a fraction, default 0: see the margins
-   null_spread = "../runs/cpu_core/null_spread.json"   # optional; without it route is used
+   spread_timer = 0.01
+   null_spread = "../runs/cpu_core/null_spread.json"   # optional upper bound of the allowance
 
    [route]
    threads = 8
@@ -268,15 +269,16 @@ margin                    applies to                    value     basis
                                                                   every scene, rounded up (to be measured on the
                                                                   core's baseline)
 ``route``                 geometric moves, on top of    10 ps     the ECO router has moved slack by up to 7 ps on
-                          ``timer``                               an ASAP7 block when every wire was redone; it is
-                                                                  replaced by the null-edit spread once measured
+                          ``timer``                               an ASAP7 block when every wire was redone
 ``macro``                 endpoints and startpoints on  10 ps     the SRAM views have one Liberty for every corner,
                           single-view instances                   so their setup and hold do not scale
 ``hold``                  every hold floor              5 ps      hold cells sit on short nets that a reroute
                                                                   changes
-null-edit spread          unedited endpoints after      measured  the start database rerouted over the same nets
-                          routing, and the bars                   with no edit and judged; the largest change of
-                                                                  WNS and of TNS in each scene
+own null edit             setup after routing, and the  measured  the start rerouted over the pass's own nets
+                          bars                                    with no edit; the change of WNS and of TNS in
+                                                                  each scene (see Own null edit)
+``spread_timer``          the own null edit's           0.01 ps   the largest difference between the workers' and
+                          allowance                               the judge's change of WNS over one null edit
 ``merged_limit``          slew and capacitance limits   10%       the merged-net estimate put one full-size pin
                           of every pin on a net that              1.9 ps under the 320 ps slew limit that routed
                           a removal merged and that               14.6 ps over it, 5% of the limit; the stock
@@ -298,19 +300,67 @@ scene, rounded up to a whole ps, is the basis of ``timer``. It goes to ``survey.
 ``timer.tsv``, with each scene's WNS and TNS and the endpoints that only one side times. A scene that the judge did
 not time, an unreadable row or a scene without a matched endpoint is an input error.
 
-After routing, an endpoint whose data and clock cones hold no edit (see the association of edits below) is held to
-its setup floor less the scene's null-edit spread and to a hold slack of at least zero. An edited endpoint is held
-to its floor plus the timer margin, or to its start slack where that is lower. Where ``margins.null_spread`` names a
-measured spread, an edited endpoint may also fall below that setup level by the scene's spread, because rerouting
-alone moves its slack by as much. On the full-size core a multiplier register input held to its start slack of
-110.99 ps lost 0.43 ps in the first routing round and another 0.06 ps after the two downsizes in its cone were
-reverted, so no revert could repair it. Without a measured spread an edited endpoint keeps its level, since the
-router margin that stands in for the spread is an estimate, and hold keeps its level in every case. The macro and
-router margins hold moves back from estimates in the decision rounds and the final flavor round, but once the layout
-is routed and extracted the workers time it with the judge's own derates, the single-view derate included, so only
-the timer margin stands between their slack and the judge's. On the reduced core, two register inputs fed from an
-SRAM sat at 12.7 and 13.7 ps after routing, far above their floor of 3.25 ps, and were still sent to a second
-routing round and then to the fallback because the macro margin asked for 14.15 ps.
+After routing, the check is made strictly first. An endpoint whose data and clock cones hold no edit (see the
+association of edits below) is held to its setup floor and to a hold slack of at least zero. An edited endpoint is
+held to its floor plus the timer margin, or to its start slack where that is lower, in setup and in hold. Every pin
+keeps its limits, and every scene's setup WNS and TNS must be at least the start's, compared without tolerance. A
+round that passes the strict check is accepted.
+
+The macro and router margins hold moves back from estimates in the decision rounds and the final flavor round, but
+once the layout is routed and extracted the workers time it with the judge's own derates, the single-view derate
+included, so only the timer margin stands between their slack and the judge's. On the reduced core, two register
+inputs fed from an SRAM sat at 12.7 and 13.7 ps after routing, far above their floor of 3.25 ps, and were still sent
+to a second routing round and then to the fallback because the macro margin asked for 14.15 ps.
+
+Own null edit
+^^^^^^^^^^^^^
+
+Rerouting alone moves slack. On the full-size core a multiplier register input held to its start slack of 110.99 ps
+lost 0.43 ps in the first routing round and another 0.06 ps after the two downsizes in its cone were reverted, so no
+revert could repair it, while a reroute of the same nets with no edit moved the func_SS WNS by 1.38 ps. Bar 2 allows
+for this through a null edit of the pass's own routed nets, so before a setup shortfall may stand, the pass measures
+that figure itself on the nets it routed:
+
+1. Failures that no spread can excuse are handled first. These are hold misses, pins over a limit, router markers and
+   opens, setup shortfalls where the endpoint was below zero at the start or is below zero now after starting at or
+   above it, and setup shortfalls larger than ``margins.route``, which bounds every allowance. They are repaired as step 6
+   describes. If any of them needs a geometric revert, the next routing round follows anyway, so no null edit is made
+   after this round. Its other setup shortfalls get admissible flavor repairs and no revert.
+2. If setup shortfalls remain (an endpoint under its strict level, or a scene WNS or TNS under the start's), the pass
+   makes its own null edit. From the start database it reroutes the union of the nets that its routing rounds 1 to
+   ``k`` changed, exactly as ``strathspey reroute --from`` does, extracts it per corner, and the workers time it.
+   The own spread of a scene is ``|WNS_null - WNS_start|`` and ``|TNS_null - TNS_start|``, from the workers' setup
+   WNS and TNS, which are not clipped at zero. The allowance is the own spread less ``margins.spread_timer``, never
+   below zero, never above ``margins.route``, and never above the scene's ``wns_ps`` and ``tns_ps`` in
+   ``margins.null_spread`` where that names a file.
+3. The check is then made again. Every endpoint may fall below its strict setup level by its scene's WNS allowance,
+   but an endpoint at or above zero at the start never goes below zero. Every scene's setup WNS and TNS must be at
+   least the start's less its WNS and TNS allowances, compared without tolerance. Hold and pin limits keep their
+   strict levels.
+4. A round that passes this check is accepted, and routing ends with it. Otherwise what still fails is repaired as
+   step 6 describes, with geometric reverts for round ``k + 1``, or after the last round the pass falls back. An
+   allowance belongs to the round whose nets it was measured on and is never carried to the next round.
+
+A null edit that leaves a router marker, an open or an unrouted net gives an allowance of zero in every scene, and
+the pass log says so. A null edit costs one detailed route, an extraction and two worker loads, and it is made only
+after a round that fails the strict check on setup alone.
+
+The accepted allowance also binds steps 7 and 8. The final flavor round holds an endpoint that was accepted below
+its strict level to its routed slack, as it holds any endpoint already under its level. Its check after every
+batch, and the fresh verification, hold every scene's setup WNS and TNS at the start's less the accepted
+allowance, without tolerance.
+
+The pass keeps the null edit of the accepted round under ``work/null<k>``, and ``own_spread`` in ``summary.json``
+gives, for every round that made one, each scene's spread and allowance in ps and the null edit's seconds. The bars
+rest on the judge's own null edit, made with ``strathspey reroute --from PASS`` after the pass. That null edit routes
+the same nets of the same database with the same threads, so its DEF must equal the pass's byte for byte, and the
+comparison fails where it does not. A pass that made no null edit has nothing to compare.
+
+``margins.spread_timer`` is the largest difference between the workers' and the judge's change of a scene's setup WNS
+from the start to a null edit, rounded up to a hundredth of a ps. On the full-size core and the null edit of run
+full-s4 the two changes agreed within 0.0005 ps in every scene, and on the second null edit of run full-s6 the judge's
+spreads equalled the workers' to the printed digit, so it is 0.01 ps (``runs/cpu_core/spread_timer.md``). Run full-s6
+used 0.1 ps, and that tenth alone sent it to its fallback.
 
 Null-edit spread
 ^^^^^^^^^^^^^^^^
@@ -337,8 +387,13 @@ of setup TNS in ps:
 
 The judge labels a scene ``MODE/CORNER`` (``func/SS``), and the file uses the workers' names ``MODE_CORNER``
 (``func_SS``). A scene or a setup figure missing from either report stops ``spread`` with exit 2, and no file is
-written. A pass reads ``wns_ps`` alone, and it refuses a file that does not name every scene of the configuration
-and nothing else, because a scene without a figure would quietly fall back to ``route``.
+written. A pass named by ``margins.null_spread`` takes ``wns_ps`` and ``tns_ps`` as upper bounds of its own
+allowance (see Own null edit). It refuses a file that does not name every scene of the configuration and nothing
+else, and a ``tns_ps`` that is not a number of ps at or above zero. A scene without ``tns_ps`` has no TNS bound.
+
+With ``--from PASS``, where the pass made its own null edit over exactly the listed nets, ``summary.json`` also gives
+``pass_null_def`` and ``same_as_pass_null``, and the command exits 1 if the two DEFs differ, because the router then
+did not repeat itself for the same nets, database and threads.
 
 Moves and reasons
 -----------------
@@ -392,10 +447,12 @@ hold slack above floor of an early path through the buffer, and the term ``A(o) 
 the earliest path into e passes through it. Taking the buffer's own delay out of that path would leave e under its
 floor.
 
-The test leaves out the margins and the merged net's wire, so it describes the design, not the admission of a
-removal. A hold cell is a removal candidate under the same rules as any other buffer, and the classification
-changes no decision. A buffer that is not a hold cell can still be refused with ``hold_margin``, because admission
-holds back the timer and router margins as well. A configuration without a fast corner has no hold cells.
+The test leaves out the margins, the merged net's wire and the driver's slower early arc, so it describes the
+design, not the admission of a removal. A hold cell is a removal candidate under the same rules as any other buffer,
+and the classification changes no decision. A hold cell whose driver slows by more than the shortfall and the
+margins together, once it takes the merged load, is removed (see Decision engine). A buffer that is not a hold cell
+can still be refused with ``hold_margin``, because admission holds back the timer and router margins as well. A
+configuration without a fast corner has no hold cells.
 
 For example, at ``func_FF`` a ``BUFx2_ASAP7_75t_R`` in front of a register input has an early delay of 10.88 ps,
 and the register input starts with 14.15 ps of hold slack through it. Its floor is min(14.15, 5) = 5 ps, so
@@ -457,6 +514,20 @@ charged, moves on a side path with slack do not use up a critical endpoint's roo
 (five 5.6 ps moves on a path with 18 ps of room are not all admitted). Hold is checked the same way with minimum
 arrivals for every move that can make a path faster (removals, and downsizes, which speed up the driver).
 
+For hold, a removal is charged the early delay of the buffer and of the wire into it, less a credit for the
+driver. The driver takes the merged load, so its early arc slows, and every early path through the buffer passes
+that arc. The credit is the least slowdown that the driver's tables give over its arcs and over rise and fall, with
+the merged net at its lightest (see the rules below). The timing file gives only the late slew at the driver's
+input, and the early slew can lie anywhere below it, so the lookup is made at that slew and at zero slew and the
+smaller change counts. The credit is worked out per scene and given only on the path through the buffer. It never
+exceeds the buffer's own early delay, so the wire into the buffer is always charged. The driver's other loads also
+arrive later, and no move counts that as a gain.
+
+For example, leaving the wire out, at FF an ``INVx1_ASAP7_75t_R`` that drove one ``BUFx2_ASAP7_75t_R`` input
+(0.58 fF) and takes eight ``DFFHQNx1_ASAP7_75t_R`` inputs (4.97 fF) in its place slows by 9.77 ps on its falling
+edge at zero input slew, against 10.66 ps at 10 ps. With the 5% early derate the credit is 9.28 ps. The buffer's own early
+delay at that load and a 10 ps slew is 18.68 ps, so the removal is charged 9.40 ps plus the wire into the buffer.
+
 Moves are ranked together by leakage saved at the typical corner per picosecond of weighted slack used. The weights
 are Lagrange multipliers on the endpoints, raised each round with the endpoint's criticality at its worst scene, in
 the manner of the discrete Lagrangian-relaxation sizing of Livramento's dissertation (chapter 4). Ties are broken by
@@ -470,7 +541,10 @@ takes back.
 After the workers apply a batch and time it incrementally, the controller reverts moves associated with every
 endpoint or pin below its floor, the largest estimated loss first, until every scene is clean. The check after a
 batch or a routing round holds every endpoint to the lower of where it was and its floor plus margins, less
-0.1 ps, and an endpoint at or above zero slack never goes below zero. Without the first rule, an endpoint that the
+0.1 ps, and an endpoint at or above zero slack never goes below zero. The tolerance does not apply to a scene as a
+whole: its setup WNS and TNS must stay at least at the start's (less an accepted allowance, see Own null edit),
+because bar 2 has no tolerance. Where a scene falls short, every endpoint under its start WNS, and for TNS every
+endpoint below zero that is worse than at the start, counts as under its floor. Without the first rule, an endpoint that the
 estimate placed exactly on its level before routing would fail after it by construction. Rounds repeat until
 no admissible move remains or ``limits.rounds`` is reached.
 
@@ -543,7 +617,20 @@ swapped cell dirty and drop its detailed wires. The round's ``route<N>.summary``
 ``swapped_in_place``. ``dirty_nets`` counts the nets whose wires the tool destroys, which are those of geometric
 edits. A swap left inside the global route (a cell named twice) loses its nets' wires to the global router
 without being counted there. The detailed router keeps the
-wires of every net that still has them in its first three iterations and routes only the nets without wires.
+wires of every net that still has them in its first steps and routes only the nets without wires.
+
+The router keeps most of its memory until its process exits (12 of its 14 GB at full size), so the router's checker
+and the extraction of every corner run in a process of their own once the routing session has ended, and the
+workers are stopped while either runs. Together with the controller this keeps a full-size pass within 24 GB, half
+of the machine.
+
+The detailed route is run one iteration at a time (``detailed_route -single_step_dr`` and the router's own
+schedule). The router counts a marker in every tile during its iterations 0 and 1, so its iteration 1 visits the
+whole die again whatever is left. The tool runs iteration 0, then an empty step in place of iteration 1, then the
+router's schedule from its second row until no marker is left. On the reduced core this took a round's detailed
+step from 938 to 833 s and a two-net round from 1,307 to 816 s, with the same nets changed
+(``runs/cpu_core_small/route_attempts.md``). The schedule is a copy of the router's and must follow it when
+OpenROAD changes.
 
 A flavor repair is admitted only if its estimate keeps every other endpoint at its level and every pin within its
 limits, as a move of a decision round. An endpoint counts only the estimated gain of its admitted repairs, including a repair proposed for another
@@ -574,6 +661,35 @@ At most ``route.rounds`` routing rounds run in a pass. If anything fails after t
 open, a setup, hold, slew, capacitance or fanout failure, or an SDC object that no longer resolves), the pass falls
 back to the start database with flavor moves alone, which need no routing, and reports every geometric edit as
 ``reroute_failed``. Step 8 runs again on the fallback result, and the outputs are written only once it passes.
+
+Time budget
+-----------
+
+A pass must spend at most 40 minutes outside the router and the extractor on the full-size core, so that a release
+fits a working session. The budget is split by step. The figures are the measured minutes of runs full-s4 and
+full-s6 (``runs/cpu_core/full_pass_s6.md``).
+
+=======================  ======  =======  =======  ==============================================================
+step                     budget  full-s4  full-s6  what sets it
+=======================  ======  =======  =======  ==============================================================
+check                    3       3.0      4.9      reading Liberty, the database and the SPEF once
+load                     3       2.5      3.1      six workers read the database and SPEF in parallel
+decision rounds          20      44.3     43.4     a full timing dump and parse after every apply and trim
+post-route checks        4       4.8      5.1      a worker reload and a dump for every routing round
+own null edits           4       -        84       two worker reloads and dumps for each null edit
+final flavor round       3       -        -        as decision rounds, with fewer moves
+verify                   3       7.2      6.7      fresh workers and the router's checker
+fallback                 0       42.8     43       a fallback starts its decision rounds again
+total                    40      105      105      without the null edits
+=======================  ======  =======  =======  ==============================================================
+
+Run full-s6 made two own null edits (37.7 and 46.2 minutes), whose time was not split between the router and the
+workers, and both runs fell back before their final flavor round. In the 15 decision rounds of run full-s6 the
+workers spent 21.1 minutes writing timing dumps and the controller 9.4 minutes parsing them, 7.0 minutes planning,
+3.8 minutes applying edits and 1.0 minute choosing trims (``costs`` in ``summary.json``). Each of the six dumps is
+about 32 MB. A faster reader (29% less time) and a faster dump (5%) are in, and the rest of the dump is the timer's
+own queries through Tcl, so the decision rounds meet their budget only with an exchange that sends the pins a
+change can reach instead of every pin.
 
 Determinism
 -----------
@@ -633,7 +749,9 @@ hold_cell            ``yes`` for a hold cell (see Moves and reasons), else ``no`
 written before the column existed is still read.
 
 ``summary.json`` gives leakage and area before and after, each scene's setup and hold WNS and TNS before and after,
-the count of cells by action and by reason, the routing rounds and the time of each step. Leakage and area are given
+the count of cells by action and by reason, the routing rounds, the time of each step (``seconds``) and the
+seconds of the decision work by kind (``costs``: worker dumps, parsing, planning, applying, trim choice), and
+every own null edit (``own_spread``). Leakage and area are given
 with and without the macros (``standard_cell_leakage_start_nw``, ``standard_cell_area_start_um2`` and their
 ``final`` twins), since the SRAMs' Liberty leakage
 can be many times that of the standard cells and the leakage bar leaves them out. ``work/progress.log`` has the

@@ -234,8 +234,9 @@ margin              example   meaning
 ``setup_keep``      0 ps      slack above ``max(WNS0, 0)`` that you want to keep for later ECOs
 ``merged_limit``    optional  a fraction (0.10) of the slew and capacitance limits kept free on the merged net
                               of a removed buffer until it is routed
-``null_spread``     optional  the file that ``strathspey spread`` writes from a null-edit reroute; after routing
-                              it lets an endpoint lose the slack that rerouting alone moves
+``spread_timer``    0.01 ps   taken off the pass's own null-edit spread before it is allowed (see below)
+``null_spread``     optional  the file that ``strathspey spread`` writes; an upper bound of the pass's own
+                              null-edit allowance
 ==================  ========  ======================================================================================
 
 ``setup_keep`` is the main knob of a block owner. With 0, every path may lose slack down to its scene's worst
@@ -452,8 +453,18 @@ measured on the tiny block (``runs/tiny/timer_margin.md``), but its leakage is a
 When the pass falls back
 ------------------------
 
-After the last routing round, every endpoint must be at its level and every pin within its limits, and the router's
-checker and the fresh check on new workers must be clean. If any of that fails, the pass does not give up. It goes
+After a routing round the pass first checks strictly: every endpoint at its level, every pin within its limits,
+and every scene's setup WNS and TNS no worse than at the start. If only setup falls short, the pass reroutes its own
+nets once more on the start with nothing changed, measures how far that alone moves each scene's WNS and TNS, and
+allows that much, less ``spread_timer``. A reduced-core pass logged it like this:
+
+.. code-block:: text
+
+   after routing round 2, strict: 4 endpoints under their levels (4 edited) and 0 pins over a limit; worst u_core.u_bus_interface.bus_req_addr\[16\]$_DFFE_PP_/D at bus_FF setup 1356.44 ps for 1356.63, ...
+   own null edit after round 2: 85 nets, clean; widest WNS allowance 0.82 ps at bus_SS
+
+and kept its downsizes and removals. If anything still fails after the last routing round, or the router's checker
+or the fresh check on new workers is not clean, the pass does not give up. It goes
 back to the start database and chooses flavor moves alone, which need no routing, then verifies that result from
 scratch. The outputs are written as before, and the pass exits 0. Only if that verification fails too does it
 exit 1, with the problems on standard error. You can tell a fallback by these signs:
@@ -468,7 +479,8 @@ A fallback is a valid result. It keeps every wire of the start and still saves m
 that started with many low-Vt cells. On the full-size test core (42,172 cells) the fallback saved 47.2% of the
 standard-cell leakage by the judge's figures, against 47.5% for the routed result that it replaced.
 
-The reason is in ``pass.log``, in the lines before the fallback. The full-size core fell back on a setup miss:
+The reason is in ``pass.log``, in the lines before the fallback. An earlier version of the tool, without the own
+null edit, fell back on the full-size core on a setup miss:
 
 .. code-block:: text
 
@@ -505,9 +517,9 @@ its checker's markers. Each scene's timing after the round is in ``work/workers/
 What you can do then:
 
 * take the fallback's output as it is;
-* for a setup miss at an edited endpoint, measure the null-edit spread (below), name it in ``margins.null_spread``
-  and run again. Without it, an edited endpoint whose level is its own start slack cannot lose even a fraction of a
-  ps to rerouting, which is what happened on the full-size core. Hold keeps its level in any case;
+* for a setup miss at an edited endpoint, read the pass's own null edit in ``own_spread`` of ``summary.json``. A
+  setup loss within the scene's allowance is kept, so a miss beyond it is more than rerouting alone moves there;
+  hold keeps its level in any case;
 * keep ``margins.route`` at its 10 ps or raise it, since it holds downsizes and removals back from what routing can
   cost, as the tiny block with its margins at zero shows;
 * raise ``route.rounds``, at the cost of a routing round each;
@@ -582,27 +594,26 @@ issue                     what to expect
 routing time              the detailed router visits the whole die in its first iterations however few nets
                           changed. On the full-size core a routing round took 36 minutes for 635 destroyed nets
                           and 31 minutes for 6, and a whole pass with two rounds and a fallback 172 minutes
-decision time             the decision rounds took 44 minutes on the full-size core, over the 40-minute aim for a
-                          whole pass without routing. One trim can take back hundreds of moves for a single
-                          endpoint
-memory                    on the full-size core the pass peaked at 37.7 GB with the router (14.4 GB), six
-                          workers and the controller resident together, so it needs most of a 47 GB machine.
-                          Every added mode or corner adds a worker
+decision time             the decision rounds took 43 minutes on the full-size core, over the 40-minute budget
+                          for a whole pass without routing, mostly in full timing dumps after every change. One
+                          trim can take back hundreds of moves for a single endpoint
+memory                    the workers are stopped while the router runs. Six workers and the controller still
+                          take about 20 GB on the full-size core, and every added mode or corner adds a worker
+own null edit             a round that misses a setup level reroutes the pass's nets once more on the start to
+                          measure what rerouting alone moves, which costs another detailed route (10 to 14
+                          minutes on the 10,000-cell core, about 40 at 45,000 cells)
 leakage figure            the tool prices moves with the Liberty mean of each cell's states, and reads about 9%
                           above the judge's state-weighted leakage (97.26 against 89.00 uW on the core's
                           baseline). Only the judge's figure counts for bar 1, and the tool's ranking of moves can
                           differ from the judge's on a block with little slack
-fallback at full size     both full-size passes so far fell back to flavor moves (see above), and the first was
-                          stopped in its fallback by the out-of-memory killer on a machine shared with other
-                          runs. Both ran before an edited endpoint was allowed the null-edit spread
-negative start slack      on a block that starts with negative WNS, an edited endpoint may still lose up to the
-                          scene's spread after routing, which can add to TNS over many endpoints, and
-                          ``slack_ps`` in the report is the raw slack rather than the slack above floor
+negative start slack      an endpoint below zero at the start gets no allowance after routing, and each scene's
+                          TNS is held to the start's less its own allowance, but ``slack_ps`` in the report is
+                          the raw slack rather than the slack above floor
 merged nets               the estimate of a removed buffer's merged net can read short of the routed result.
                           ``margins.merged_limit`` (0.10 in the core's configuration) keeps those pins clear of
                           their limits until routed, and a pin over its limit after routing reverts the edits on
                           its net
 null-edit net set         ``reroute --from`` reroutes every net that the pass's rounds changed, which is more than
-                          the edits destroyed (720 against 641 on the full-size core), and a spread measured after
-                          one pass is used by later passes whose rounds change other nets
+                          the edits destroyed (720 against 641 on the full-size core). The pass's own null edit
+                          takes the same nets, so the two must match byte for byte
 ========================  ==========================================================================================

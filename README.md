@@ -119,19 +119,33 @@ brought up to date at the commit that contains it.
 - The testbench runs all ten runs in three configurations (full, the 32-bit datapath with the multiplier, and the
   reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core), and each new check was
   seen to fail on a broken copy (commit 6115e01).
-- CI: a rehearsal of `.ci/run` with CI=true, an empty HOME and an empty build folder, in a fresh clone of commit
-  7f21e64, passed all 14 counted steps in 69 minutes (`runs/ci/rehearsal.md`). Both reduced passes gave the same
-  change list and report byte for byte, the judge passed its 15 timing, layout and equivalence checks on the
-  start, the output and the null edit, and compare found all four bars met: standard-cell leakage at TT from
-  16,695.4 to 11,023.7 nW (-34.0%), no setup loss beyond the null edit's spread, no hold, slew or capacitance
-  violation added, area unchanged. The pass had fallen back to flavor moves (see the known issues).
-- Unit tests: 670 pass and 3 fail as expected (marked, with their cause) in 197 s on six workers in that
-  rehearsal, among them the tests named in `doc/design_review.rst`. `make tiny` took 257 s.
+- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 9399ea7 (the reduced start
+  copied from the rehearsal before, whose flow stamps were current) passed every step in 85 minutes
+  (`runs/ci/rehearsal.md`). Both passes kept their routed edits after two own null edits each (11 downsizes, 32
+  flavor steps with a downsize, 22 removals), gave the same change list and report byte for byte, the judge's
+  `reroute --from` null edit equalled the pass's own byte for byte, and compare found all four bars met:
+  standard-cell leakage at TT from 16,695.4 to 11,232.9 nW (-32.7%), area from 1,378.35 to 1,375.13 um². The
+  coverage check, listed before as a known miss, passed and is no longer listed.
+- Unit tests: 841 pass on five workers in about six minutes on a loaded machine (commit 9399ea7), among them the
+  tests named in `doc/design_review.rst`; no test is marked as an expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
   the faulty copy and passes on a clean one, in 185 s in that rehearsal. A missed fault, a crash and a time-out were each seen
   to fail the run.
 - Hold cells are recognized from timing alone and counted in `summary.json` and `report.tsv` (specification, Hold
-  cells; `test_hold_cells.py`, `test_spec_hold_cells.py`). The reduced pass of the rehearsal counted 10 and removed none.
+  cells; `test_hold_cells.py`, `test_spec_hold_cells.py`). A removal's hold estimate credits the driver's slower
+  early arc (`test_hold_credit.py`), so a hold cell that this credit pays for is removed.
+- After a routing round the pass checks strictly, and only if setup alone falls short does it reroute its own nets
+  on the start and allow what that moves, less `spread_timer` (specification, Own null edit; 20 cases in
+  `test_spec_own_null_edit.py` by a second author from the specification). The workers' and the judge's change of
+  WNS over a full-size null edit agree within 0.0005 ps (`runs/cpu_core/spread_timer.md`). A reduced pass, run
+  by hand at the SDC's default period of 1650 ps rather than CI's 1000 ps, kept its 44 downsizes and 22 removals
+  after two own null edits, where the same edited bus-mode endpoints that sent earlier reduced passes to the
+  fallback were the worst after routing (`runs/cpu_core_small/own_null_edit.md`). Each scene's setup WNS and TNS are now held without the estimate's
+  tolerance after every batch, so a flavor-only result no longer loses a few hundredths of a ps.
+- Routing: the detailed router runs one iteration at a time without its second whole-die iteration
+  (`runs/cpu_core_small/route_attempts.md`), the workers quit while the router runs, and the router's checker and
+  extraction run after the routing session has exited. The timing reader is 29% faster and the dump 5%, both
+  byte for byte (`runs/cpu_core/timing_exchange.md`).
 - The cause of the tool's leakage figure reading high is measured: the judge weights each Liberty state by its
   workload's pin duties. The tool now weights clock pins at duty 0.5 and reads 9.3% above the judge on the
   baseline, against 12.4% before (`runs/cpu_core/leakage_figure.md`).
@@ -139,13 +153,8 @@ brought up to date at the commit that contains it.
 
 | item | state and reason |
 |---|---|
-| full-size routed result | the output of run full-s4 is the flavor-only fallback. Its routed database after routing round 2 met all four bars under the judge (leakage -47.5%, area 5,495.4 um², func/SS 0.25 ps under the start within its 1.38 ps spread), but the post-route check held an edited multiplier register input to its start slack without the null-edit spread: routing took 0.43 ps from it, reverting the two downsizes in its cone took another 0.06 ps, and the pass fell back. An edited endpoint may now lose the scene's measured spread (commit 017de90), and the full configuration reads run full-s4's spread, but no full-size pass has run with either |
-| engine speed at 45,000 cells | the decision rounds of run full-s4 took 44 minutes (89 in run full-s3) with 19 trims in 15 rounds, three at most in a round. The schedule bounds the number of trims, not their size: one trim took back 427 moves for a single endpoint |
-| routing round time | the detailed router visits the whole die in its first iterations however few nets change. With flavor swaps made in place, a round routes only the nets of geometric edits, but at full size the first round still took 36 minutes for 635 destroyed nets and the second 31 minutes for 6 (run full-s4), and on the 10,000-cell reduced core a round takes about 11 minutes. One attempt to route only the changed nets, holding every kept wire as a special net, was 1.4 to 2 times faster but left spacing markers the router never counted and did not converge on a downsize round (`runs/cpu_core_small/held_route.md`, not adopted); two more attempts are due |
-| null-edit reroute | `reroute --from` destroys every net that the pass's routing rounds changed, which is more than the edits destroyed (720 nets against the 641 whose wires the two rounds destroyed in run full-s4). The full configuration's spread comes from that null edit, so a later pass whose rounds change other nets uses a spread measured on another net set. The recorded reduced spread (1.79 ps) comes from a null edit made before flavor swaps were made in place, so it is an upper estimate there |
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
-| CI time | 69 minutes in the rehearsal at commit 7f21e64, about three and a half times the 20-minute aim (132 minutes before). The longest chain is the flow (1,535 s, of which 991 s in global route with the stock power recovery and in detailed route), a pass (1,948 s, with two whole-die routing rounds of about 9 minutes each and a fallback) and the null edit (505 s, another whole-die route). The time-outs of that chain add up to 159 minutes, under CI's 180 but not under an hour |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds now, nor on its pass outputs. They passed on the output of the earlier reduced pass6 (`runs/cpu_core/decks.md`). The ASAP7 DRC samples 36 windows and LVS extracts no devices |
 | baseline, DRC and LVS | DRC (36 of 169 windows) and LVS passed on the baseline (`runs/cpu_core/decks.md`); other windows were not drawn, and DRC and LVS were not run on the full-size pass output, its routed databases or its null edit |
 | tool leakage sum | the tool's Liberty sum at TT reads 9.3% above the judge's leakage on the baseline (97.3 against 89.0 uW), since the judge weights Liberty states by its workload's pin duties, which the tool does not have. The two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
@@ -153,17 +162,21 @@ brought up to date at the commit that contains it.
 | merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch now keeps the pins of a merged net that is not yet routed 10% under their slew and capacitance limits (`margins.merged_limit`, commit 2401dd2), and the post-route check reverts the geometric edits on a net over its limit (commit 9028613). The margin is sized from that one net, not measured over many |
 | flow log noise | both flow configurations print `expr: syntax error` several hundred times where make evaluates the setup margin with an empty period; the repair steps read the right margin (214 ps), but the cause was not traced |
 | `make tiny` | 257 s in the rehearsal at commit 7f21e64, most of it the detailed route (about 180 s) of a fixture of 1,112 cells. The runs in `runs/tiny/` describe the fixture before commit 5bca5c1 (1,105 cells, utilization 55%) |
-| edited endpoints after routing | an edited endpoint may lose the scene's measured null-edit spread after routing, which also lets an edit's own estimate error of up to that size through. The bars allow the same loss of WNS, but a block that starts with negative slack could lose TNS at many such endpoints at once |
 | coverage and mutants | not pursued on the test blocks, listed in `signoff/pending` |
 | post-route flavor restores | a pin over its limit on a net with flavor edits alone gets every flavor edit on the net back, the loads' included, where the driver's alone may do. A restore that would leave an endpoint exactly at its start slack is refused, and the pin then counts as unresolved. The final flavor round may take a restored cell's flavor step again, since nothing marks it |
 | trims per endpoint | the limit of three trims counts per endpoint, scene and round. An endpoint broken at several scenes, or again after its third trim, can take more, and the whole batch is taken back when no move is linked to what broke |
 | admission estimate for removals | the decision estimate of a removal's merged net still reads short of the worker's timing (about 230 ps by a hand reckoning against the worker's 346 ps at the worst full-size pin, `runs/cpu_core/merged_net.md`), so such removals are admitted and then trimmed. The resistance of a net's path is taken as 2T/C, which lay between 0.49 and 1.99 times the extracted figure |
-| pass memory | in run full-s4 the controller peaked at 5.7 GB and dropped to 2.7 GB when the fallback began, after the first engine was freed, but the pass's whole process tree peaked at 37.7 GB at the end of a routing round (router 14.4 GB, six workers, controller). A full-size pass therefore needs most of this 47 GB machine to itself |
 | cpu_core behaviour | a bus reset drops up to the request FIFO's depth plus one queued stores (five in the full block, three in the reduced); a debug single step is answered one cycle before it executes. The bench resets the bus three bus cycles after the first write, so only two stores are queued there and a deeper FIFO than the configuration's would not be caught; the reduced testbench states NREG and the FIFO depth by hand |
-| reduced pass fallback | on the start that CI builds, both passes fall back to flavor moves after two routing rounds, because rerouting takes 0.08 to 1.19 ps from edited bus-mode endpoints that are their scene's worst, and the reduced configuration names no null-edit spread, so those endpoints must keep their levels. The CI output then holds no downsize or removal, and the coverage check is a listed miss (`tests/ci_known_misses.tsv`). A pass on a scratch build of the same RTL kept 66 downsizes and 16 removals |
-| hold cells | a hold cell is a data-path buffer whose early delay exceeds the start hold slack above floor after it at a fast corner. The engine gives no credit for the driver's slower early arc when a buffer goes, so a hold cell that only that extra delay would let go is kept with `hold_margin` (three expected failures in `test_spec_hold_cells.py`). Buffers are judged one at a time, with no tolerance at the threshold, and port buffers, which never go, are counted. No full-size pass has counted hold cells yet, and FF hold after such a pass is not recorded |
-| pass time budget | a full-size pass spent about 105 minutes outside the router and extractor against the 40-minute aim, and the specification has no budget per step (review row S14); no full-size pass has run since |
-| spread from another net set | the full configuration reads run full-s4's null-edit spread, measured on other nets than a later pass routes (review row S15). A null edit inside the pass was proposed and reviewed, and its review found it unsound as it stood (an allowance taken before the last round, TNS, the workers' against the judge's spread), so it was not built |
 | determinism at full size | two passes give the same change list and report on the reduced core in every CI run, but no two full-size passes have been compared (review row S19) |
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
+| full-size routed result | no full-size pass has yet kept its routed edits under the judge. Run full-s6 (code of commit cc394bd, `runs/cpu_core/full_pass_s6.md`) made its own null edit after routing round 1 and found the multiplier register input that decided runs full-s3 and full-s4 within the allowance at func_SS and func_TT, but its func_FF WNS fell 0.40 ps against an allowance of 0.32 ps (the null edit moved that scene 0.42 ps, less `spread_timer`). A second round and null edit gave the same loss, and the pass fell back. The judge passed round 2's routed database and compare found all four bars met against the judge's timing of the pass's own null edit (leakage -45.8%, area 5,495.1 um², func/FF 0.02 ps inside its spread), so `spread_timer` alone decided the fallback. The judge's own `reroute --from` null edit and the decks were not run at full size |
+| `spread_timer` | 0.1 ps, the measured 0.0005 ps rounded up to a tenth, from one null edit of one block (`runs/cpu_core/spread_timer.md`). In run full-s6 it decided round 1, which bar 2 against the same null edit would have passed with 0.02 ps to spare |
+| own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 38 minutes at full size. A pass with two such rounds therefore routes the block four times |
+| pass time budget | the specification's Time budget gives 40 minutes outside the router; run full-s6's decision rounds alone took 43.3 minutes, 30.5 of them in full timing dumps and their parsing after every change (review row S14). An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again |
+| routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change: at full size round 2 of run full-s6 took 33 minutes for 2 destroyed wires, against the specification's 25. Three attempts are recorded (review row S21): held wires (not adopted), the stepped router that drops the second whole-die iteration (adopted, 11% on a large reduced round and 38% on a small one, not yet measured at full size), and a costlier first iteration or the clock roots' rule set aside (not adopted) |
+| pass memory | run full-s6 peaked at 28.8 GB, at the end of its null edit, where the routing session kept 12 GB while its checker and extraction ran beside it. The checker and extraction now run after the routing session has exited (commit 9399ea7); the full-size peak with that change is not measured, and six workers with the controller take about 20 GB |
+| first timing dump after an apply | a second dump with no edit in between differs in 54 pin lines by about 0.01 ps (required times on one leaf clock buffer and some bus-interface flops and output buffers); the controller reads the first. Not traced (`runs/cpu_core/timing_exchange.md`) |
+| hold cells | a removal's hold estimate now credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there; the full-size counts are in `runs/cpu_core/full_pass_s6.md` |
+| CI time | 85 minutes in the rehearsal at commit 9399ea7 on a machine shared with a full-size pass (load 12 to 20), of which each pass took about 69 minutes: two routing rounds and two own null edits, each a whole-die detailed route. The time-outs of the longest chain add up to 169 minutes |
+| release 1.0 | `make cpu_core-release` has not run from a clean checkout with the present code. With the baseline flow (about 110 minutes), a pass of about three and a half hours as in run full-s6, and the judge with its decks on three databases, it would not fit the five hours that a working session allows. DRC and LVS have not run on a full-size pass output, and two full-size passes at one commit have not been compared |
