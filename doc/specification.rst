@@ -115,6 +115,9 @@ expands an environment variable (``$FLOW_HOME``, ``$PDK_ROOT``). An unknown key 
    [limits]
    rounds = 15                          # decision rounds before routing
 
+   [power]                              # optional
+   activity = "build/activity.saif"     # pin duties of the power sign-off workload
+
 A corner's ``liberty`` table has one list of files for each flavor named by the pattern. Every flavor must be
 present at every corner. ``macro_liberty`` holds the views of cells that are in no family (the SRAMs). A macro
 master that appears in the ``macro_liberty`` of only one corner, or in files with the same content at every corner,
@@ -481,6 +484,29 @@ inverters that clock tree synthesis leaves without an output net as balancing lo
 have known duties is weighted as the judge weights it, and every other cell keeps its master's figure. The report
 rows, the sums in ``summary.json`` and the survey use these figures. Clock-network cells are never edited, so the
 weighting changes the sums but no decision.
+
+Workload activity
+^^^^^^^^^^^^^^^^^
+
+A block owner who signs off power on a simulated workload can give its activity as ``power.activity``. Every
+instance pin whose duty the file gives then has that duty, a file's duty wins over the clock's 0.5, and the rule
+above derives the outputs of cells whose inputs all have known duties. An instance whose state pins all have known
+duties is weighted as the judge weights it. Every move keeps a pin's duty, since a flavor step or a drive change
+keeps the function, and a removed buffer's loads see the duty of its input net, so the duties are read once at
+step 3.
+
+Two formats are read, told apart by their content:
+
+* SAIF (the switching activity interchange format): ``DURATION``, nested ``INSTANCE`` scopes from the top, and
+  ``NET`` or ``PORT`` entries with ``T0`` and ``T1``. A net's duty is ``T1 / (T0 + T1)``, and every pin on the net
+  gets it. ``TX``, ``TZ``, ``TC`` and ``IG`` are read and ignored. A net with ``T0 + T1`` of zero gets no duty.
+* OpenSTA Tcl: ``set_power_activity`` commands with ``-pins`` or ``-input_ports``, an optional ``-activity`` and a
+  ``-duty``, one command to a line, with comments and blank lines. A name that the database does not hold is
+  counted, not fatal.
+
+Any other record, a duty outside 0 to 1 and an unreadable file stop ``check`` and ``recover`` with exit 2 and the
+file and line. ``summary.json`` gives ``activity`` with the file's SHA-256, the number of pins it named, of
+those found in the design, of state pins with a duty from the file, and of instances weighted by their states.
 
 The remaining difference comes from the data cells and needs the workload's duties. On the full-size baseline the
 tool's standard-cell leakage at TT is 97.26 uW and the judge's 89.00 uW. Of the 8.26 uW, 5.0 uW is the weight that
