@@ -497,16 +497,30 @@ step 3.
 
 Two formats are read, told apart by their content:
 
-* SAIF (the switching activity interchange format): ``DURATION``, nested ``INSTANCE`` scopes from the top, and
-  ``NET`` or ``PORT`` entries with ``T0`` and ``T1``. A net's duty is ``T1 / (T0 + T1)``, and every pin on the net
-  gets it. ``TX``, ``TZ``, ``TC`` and ``IG`` are read and ignored. A net with ``T0 + T1`` of zero gets no duty.
+* SAIF (the switching activity interchange format): the header records (``SAIFILE``, ``SAIFVERSION``,
+  ``DIRECTION``, ``DESIGN``, ``DATE``, ``VENDOR``, ``PROGRAM_NAME``, ``VERSION``, ``DIVIDER``, ``TIMESCALE``),
+  ``DURATION``, nested ``INSTANCE`` scopes, and ``NET`` or ``PORT`` entries with ``T0`` and ``T1``. The outermost
+  scope is the top and its name is dropped. Inner scope names are joined to the entry's name with the file's
+  ``DIVIDER`` (``/`` when it gives none), so a flat netlist matches a SAIF of one scope. A net's duty is
+  ``T1 / (T0 + T1)``, and every pin on the net gets it, a port's net too. ``TX``, ``TZ``, ``TC`` and ``IG`` are
+  read and ignored. A net with ``T0 + T1`` of zero gets no duty.
 * OpenSTA Tcl: ``set_power_activity`` commands with ``-pins`` or ``-input_ports``, an optional ``-activity`` and a
-  ``-duty``, one command to a line, with comments and blank lines. A name that the database does not hold is
-  counted, not fatal.
+  required ``-duty``, one command to a line, with comments and blank lines. A port's duty reaches every pin on its
+  net, and a pin's duty that pin alone.
 
-Any other record, a duty outside 0 to 1 and an unreadable file stop ``check`` and ``recover`` with exit 2 and the
-file and line. ``summary.json`` gives ``activity`` with the file's SHA-256, the number of pins it named, of
-those found in the design, of state pins with a duty from the file, and of instances weighted by their states.
+Names are compared without their escapes, so ``a_q\[3\]`` in a file matches ``a_q[3]`` in the database and the
+other way round. A name that the database does not hold is counted, not fatal, in either format. A duty from the
+file wins over the clock's 0.5 and over a derived one. An output pin gets a derived duty only where the file gives
+it none and every input of its function has a duty from the file or the clock rule, and a derived duty is not used
+to derive another. An empty file gives no duty.
+
+Any other record, a duty outside 0 to 1, a ``set_power_activity`` without ``-duty`` and an unreadable file stop
+``check`` and ``recover`` with exit 2 and ``file:line`` (the file alone where it cannot be read). ``summary.json``
+gives ``activity`` only when a file is named, with ``sha256`` (of the file), ``names`` (entries that name a net,
+port or pin), ``names_found`` (of those, held by the database), ``state_pins_from_file`` (state pins of standard
+cells whose duty comes from the file) and ``instances_weighted`` (instances weighted by their states, clock cells
+included). Moves are ranked with the same weighted figures as the report. A removed buffer's loads take the duty
+of the buffer's input net from then on, and the start figures keep the start's duties.
 
 The remaining difference comes from the data cells and needs the workload's duties. On the full-size baseline the
 tool's standard-cell leakage at TT is 97.26 uW and the judge's 89.00 uW. Of the 8.26 uW, 5.0 uW is the weight that
