@@ -13,6 +13,8 @@ from concurrent.futures import ProcessPoolExecutor
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from .activity import describe as describe_activity
+from .activity import read_activity
 from .errors import InputError
 from .liberty import LibrarySet, read_liberty
 
@@ -76,6 +78,7 @@ class CheckResult:
     families: object = None
     database: DatabaseView | None = None
     spread: dict | None = None
+    activity: dict | None = None
 
     def __str__(self):
         return "\n".join(self.lines)
@@ -85,6 +88,8 @@ def check_inputs(config, openroad="openroad", jobs=4):
     result = CheckResult()
     check_files(config)
     check_flavors(config)
+    activity_path = getattr(getattr(config, "power", None), "activity", None)
+    activity = read_activity(activity_path) if activity_path else None
     result.libraries = read_libraries(config, jobs)
     database = read_database(config.design_database, openroad)
     result.database = database
@@ -97,8 +102,10 @@ def check_inputs(config, openroad="openroad", jobs=4):
         if corner.spef not in spef_nets:
             spef_nets[corner.spef] = check_spef(corner.spef, database)
     check_netlist(config.design_netlist, database)
-    check_constraints(config, result.single_view, openroad)
+    design = check_constraints(config, result.single_view, openroad, graph=activity is not None)
     result.spread = load_spread(config)
+    if activity is not None:
+        result.activity = activity_figures(activity, design, result.libraries[config.typical_corner.name])
 
     used = Counter(master for master, _ in database.instances.values())
     result.lines += [
@@ -119,7 +126,19 @@ def check_inputs(config, openroad="openroad", jobs=4):
         widest = max(result.spread, key=lambda scene: (result.spread[scene], scene))
         result.lines.append(f"null-edit spread {config.margins.null_spread}: {len(result.spread)} scenes, "
                             f"widest {result.spread[widest]:g} ps at {widest}")
+    if result.activity is not None:
+        result.lines.append(describe_activity(result.activity))
     return result
+
+
+def activity_figures(activity, design, library):
+    """The activity file's figures on the start design, as the engine finds them."""
+    from .activity import figures, pin_duties, resolve
+    from .timing import Netlist
+
+    netlist = Netlist(design)
+    resolved = resolve(activity, netlist)
+    return figures(activity, resolved, netlist, library, pin_duties(netlist, library, resolved.duties))
 
 
 # files and flavors
@@ -139,6 +158,8 @@ def _config_files(config):
         yield f"mode {mode.name} sdc", mode.sdc
     if getattr(config, "route", None) is not None and getattr(config.route, "layer_rc", None):
         yield "route.layer_rc", config.route.layer_rc
+    if getattr(getattr(config, "power", None), "activity", None):
+        yield "power.activity", config.power.activity
 
 
 def check_files(config):
@@ -504,10 +525,13 @@ def check_netlist(path, database):
 
 # constraints
 
-def check_constraints(config, single_view, openroad="openroad"):
+def check_constraints(config, single_view, openroad="openroad", graph=False):
+    """Load every mode at the typical corner. With graph, return the design graph that the workers see."""
+    from .design import Design
     from .worker import Worker, WorkerError, scene_settings
 
     corner = config.typical_corner
+    graphs = []
     with tempfile.TemporaryDirectory(prefix="strathspey-check-") as folder:
         for mode in config.modes:
             worker = Worker(f"{mode.name}_{corner.name}", mode.name, corner.name, Path(folder) / mode.name,
@@ -515,8 +539,12 @@ def check_constraints(config, single_view, openroad="openroad"):
             try:
                 worker.start()
                 worker.load()
+                if graph:
+                    graphs.append(Path(folder) / mode.name / "graph.tsv")
+                    worker.graph(graphs[-1])
             except WorkerError as error:
                 message = str(error).split(": sw::load: ", 1)[-1]
                 raise InputError(f"mode {mode.name}: {message}") from None
             finally:
                 worker.quit()
+        return Design.from_graph_files([str(path) for path in graphs]) if graph else None

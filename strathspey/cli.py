@@ -42,6 +42,10 @@ def _survey(args):
           f"{result['standard_cell_leakage_nw']:.1f} nW without the macros")
     for flavor, entry in sorted(result["flavor_mix"].items()):
         print(f"  {flavor:6s} {entry['cells']:7d} cells {entry['leakage_nw']:12.1f} nW")
+    if "activity" in result:
+        from strathspey.activity import describe
+
+        print(f"  {describe(result['activity'])}")
     print(f"  one flavor step, each move alone: {result['flavor_step_fit_alone']} of "
           f"{result['flavor_step_candidates']} moves, {result['flavor_step_bound_nw']:.1f} nW "
           f"({result['flavor_step_bound_pct']:.1f}% of standard-cell leakage)")

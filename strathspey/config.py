@@ -78,6 +78,11 @@ class LimitsConfig:
     rounds: int
 
 
+@dataclass
+class PowerConfig:
+    activity: str | None = None
+
+
 class Scene(NamedTuple):
     mode: ModeConfig
     corner: CornerConfig
@@ -99,6 +104,7 @@ class Config:
     margins: MarginsConfig
     route: RouteConfig
     limits: LimitsConfig
+    power: PowerConfig = field(default_factory=PowerConfig)
 
     @property
     def typical_corner(self):
@@ -132,6 +138,8 @@ class Config:
         if self.margins.null_spread is not None:
             files.append(("margins.null_spread", self.margins.null_spread))
         files.append(("route.layer_rc", self.route.layer_rc))
+        if self.power.activity is not None:
+            files.append(("power.activity", self.power.activity))
         return files
 
 
@@ -229,7 +237,7 @@ def load_config(path, check_files=True, environment=None):
     except tomllib.TOMLDecodeError as error:
         raise InputError(f"{path}: not valid TOML: {error}") from None
     reader = _Reader(os.path.dirname(path), os.environ if environment is None else environment)
-    reader.table(data, "", ("design", "cells", "corner", "mode", "derate", "margins", "route", "limits"),
+    reader.table(data, "", ("design", "cells", "corner", "mode", "derate", "margins", "route", "limits", "power"),
                  ("design", "cells", "corner", "mode", "derate", "margins", "route", "limits"))
 
     # Design
@@ -331,8 +339,14 @@ def load_config(path, check_files=True, environment=None):
     limits = reader.table(data["limits"], "limits", ("rounds",), ("rounds",))
     limits_config = LimitsConfig(reader.integer(limits, "limits", "rounds", 1))
 
+    power_config = PowerConfig()
+    if "power" in data:
+        power = reader.table(data["power"], "power", ("activity",))
+        if "activity" in power:
+            power_config.activity = reader.path(power["activity"], "power.activity")
+
     config = Config(path, database, netlist, cells_config, corners, modes, derate_config, margins_config,
-                    route_config, limits_config)
+                    route_config, limits_config, power_config)
     if check_files:
         for key, file in config.input_files():
             if not os.path.isfile(file):

@@ -8,9 +8,10 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .activity import figures as activity_figures
+from .activity import pin_duties, read_activity, resolve
 from .changelist import Edit
 from .estimate import ELECTRICAL_REASONS, Catalog, Records, evaluate
-from .liberty import function_variables, probability
 from .report import make_row
 from .timing import BIG, Batch, Floors, Netlist, SceneGraph, pin_columns
 
@@ -53,6 +54,7 @@ class Settings:
     tap: tuple = ()
     dont_use: tuple = ()
     fast_corners: tuple = ()
+    activity: str | None = None
 
     @classmethod
     def from_config(cls, config):
@@ -67,7 +69,8 @@ class Settings:
                    derate_single_view=config.derate.single_view, dont_touch=tuple(config.cells.dont_touch),
                    fill=tuple(config.cells.fill), tap=tuple(config.cells.tap),
                    dont_use=tuple(config.cells.dont_use),
-                   fast_corners=tuple(name(corner) for corner in config.corners if corner.role == "fast"))
+                   fast_corners=tuple(name(corner) for corner in config.corners if corner.role == "fast"),
+                   activity=getattr(getattr(config, "power", None), "activity", None))
 
 
 @dataclass(eq=False)
@@ -169,6 +172,7 @@ class Engine:
         self.hold_cells = frozenset()
         self.exclusion = {name: self._exclusion(name) for name in self.netlist.instances()}
 
+        self.activity_figures = None
         self.pin_duty = self._known_duties()
         self._state_leakage = {}
 
@@ -217,25 +221,14 @@ class Engine:
         return frozenset(name for name, held in zip(names, found.tolist()) if held)
 
     def _known_duties(self):
-        """Share of time high of the pins whose duty is known without a workload."""
-        # Pins on clock nets are high half the time, as the clocks of these blocks are symmetric. An output
-        # whose inputs all have known duties follows from its function, which covers the inverters that
-        # clock tree synthesis leaves without a net as balancing loads.
-        netlist = self.netlist
-        duty = {path: 0.5 for path, net in netlist.pin_net.items() if net in netlist.clock_nets}
-        for name, pins in netlist.instance_pins.items():
-            if not any(path in duty for path in pins.values()):
-                continue
-            cell = self.typical.get(netlist.master[name])
-            if cell is None or cell.is_sequential:
-                continue
-            for output in cell.outputs():
-                function = cell.function_of(output)
-                if not function or output not in pins or pins[output] in duty:
-                    continue
-                inputs = {pin: duty.get(pins.get(pin)) for pin in function_variables(function)}
-                if inputs and None not in inputs.values():
-                    duty[pins[output]] = probability(function, inputs)
+        """Share of time high of the pins whose duty is known: those the workload's activity file gives, the
+        pins on clock nets, and outputs whose inputs all have known duties."""
+        if not self.settings.activity:
+            return pin_duties(self.netlist, self.typical)
+        activity = read_activity(self.settings.activity)
+        resolved = resolve(activity, self.netlist)
+        duty = pin_duties(self.netlist, self.typical, resolved.duties)
+        self.activity_figures = activity_figures(activity, resolved, self.netlist, self.typical, duty)
         return duty
 
     def leakage(self, master, name=None):

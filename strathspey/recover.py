@@ -348,6 +348,8 @@ def run_pass(config_path, out_dir):
         "own_spread": start.own_spread,
         "log": log,
     }
+    if engine.activity_figures is not None:
+        summary["activity"] = engine.activity_figures
     summary["seconds"] = clock.stop()
     summary["costs"] = {kind: round(value, 1) for kind, value in sorted(COSTS.items())}
     report.write_summary(out / "summary.json", summary)

@@ -103,6 +103,8 @@ def survey(config_path, out_dir, judge_path=None):
         "flavor_step_bound_nw": bound,
         "flavor_step_bound_pct": 100.0 * bound / standard_leakage if standard_leakage else 0.0,
     }
+    if engine.activity_figures is not None:
+        result["activity"] = engine.activity_figures
     if agreement is not None:
         result["timer"] = agreement.as_dict()
         result["timer"]["configured_ps"] = config.margins.timer
