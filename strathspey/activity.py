@@ -81,7 +81,7 @@ def _first_word(text):
     return ""
 
 
-def _duty(text, path, line, what="duty"):
+def _number(text, path, line, what="duty"):
     try:
         value = float(text)
     except ValueError:
@@ -187,7 +187,7 @@ class _Saif:
                 raise self.unexpected(token, f"a value of {key} or its ')'")
             values.append(token[1])
         if key == "DURATION":
-            if len(values) != 1 or _duty(values[0], self.path, self.line(position), "DURATION") < 0:
+            if len(values) != 1 or _number(values[0], self.path, self.line(position), "DURATION") < 0:
                 raise self.error(position, "DURATION needs one number at or above zero")
         elif key == "DIVIDER":
             if len(values) != 1 or len(values[0]) != 1:
@@ -236,7 +236,7 @@ class _Saif:
                 if key not in _SAIF_TIMES:
                     raise self.error(at, f"{key} of {name} is not read (only T0, T1, TX, TZ, TC and IG)")
                 _, value, at = self.expect("word", f"the value of {key}")
-                number = _duty(value, self.path, self.line(at), key)
+                number = _number(value, self.path, self.line(at), key)
                 if number < 0:
                     raise self.error(at, f"{key} of {name} is {value}, below zero")
                 times[key] = number
@@ -274,11 +274,11 @@ def _read_tcl(text, path):
                 target = _TCL_OPTIONS[option]
                 names += [(target, name) for name in _tcl_names(value, _GETTERS[target], path, number)]
             elif option == "-duty":
-                duty = _duty(value[1], path, number)
+                duty = _number(value[1], path, number)
                 if not 0.0 <= duty <= 1.0:
                     raise InputError(f"{path}:{number}: duty {value[1]} lies outside 0 to 1")
             elif option == "-activity":
-                if _duty(value[1], path, number, "activity") < 0:
+                if _number(value[1], path, number, "activity") < 0:
                     raise InputError(f"{path}:{number}: activity {value[1]} is below zero")
             else:
                 raise InputError(f"{path}:{number}: {option} is not read (only -pins, -input_ports, -activity "
