@@ -66,8 +66,8 @@ Configuration
 -------------
 
 One TOML file describes a block. Paths count from the folder of the file, and ``$FLOW_HOME`` or any other
-environment variable is expanded. Every table below is required, and an unknown key is an error, so a misspelled
-key never goes unnoticed. The example is a complete configuration for a block with two modes and the three ASAP7
+environment variable is expanded. Every table below is required except ``[power]``, and an unknown key is an
+error, so a misspelled key never goes unnoticed. The example is a complete configuration for a block with two modes and the three ASAP7
 corners, whose flow results lie in ``results/`` beside it.
 
 .. code-block:: toml
@@ -211,6 +211,8 @@ table                     what it is for
 ``[route]``               router threads, the most routing rounds in a pass, the signal layer range and
                           the layer RC script
 ``[limits]``              ``rounds`` is the most decision rounds before routing
+``[power]``               optional. ``activity`` names a file of pin duties from the workload that your
+                          power sign-off simulates, explained below
 ========================  ==============================================================================
 
 A scene is one mode at one corner, named ``MODE_CORNER`` (``func_SS``), and one OpenROAD process times each scene,
@@ -246,6 +248,39 @@ leakage.
 Two ``[route]`` keys need a word. ``threads`` is also written into the change list, and a replay routes with the
 same number, so that the router runs as it did in the pass. ``layer_rc`` must name a readable file and is checked,
 but the present tool takes its estimates before routing from the extracted parasitics and does not source it.
+
+Leakage depends on the state a cell sits in, and the power sign-off weights each Liberty state by how long the
+workload holds its pins there. Without a workload the tool knows only that clock pins are high half the time, so
+its leakage figure reads high. If you simulate a workload for power sign-off, give its pin duties as
+``power.activity``:
+
+.. code-block:: toml
+
+   [power]
+   activity = "results/workload.saif"
+
+The file may be SAIF, whose ``NET`` entries give their duty to every pin on the net, or OpenSTA
+``set_power_activity`` commands with ``-pins`` or ``-input_ports`` and a ``-duty``, one to a line. The tool tells
+them apart by their content. Names are matched without their escapes and with ``/`` and ``.`` taken alike between
+levels, so ``{u_alu/sum_q\[3\]$_DFF_P_/D}`` finds the pin ``D`` of ``u_alu.sum_q[3]$_DFF_P_``. In SAIF the
+outermost ``INSTANCE`` must be the block's top, which is what a gate-level simulation scoped to the block writes.
+A name that the block lacks is only counted, but a record that the tool cannot read, or a duty outside 0 to 1,
+stops ``check`` and ``recover`` with the file and line. On the reduced core, with the judge's duties of its start
+run, ``check`` ends with
+
+.. code-block:: text
+
+   activity .../activity_sta.tcl (tcl, SHA-256 3e637589deb4): 36226 names, 36226 found in the design, 35759 state pins with a duty from the file, 10283 instances weighted by their states
+
+and ``summary.json`` and ``survey.json`` carry the same figures under ``activity``. Check that nearly every name
+was found. Few found names usually mean a testbench scope above the block in a SAIF file. The duties change the
+leakage figures and the ranking of moves, never which moves are legal. With them the tool's standard-cell leakage
+of that start was the judge's to 0.0001 nW, against 7.5% high without
+(``runs/cpu_core_small/activity_leakage.md``).
+
+The judge writes its duties in a Tcl form of its own (``set "::so::activity(PIN)" {RATE DUTY}``), which ``check``
+refuses. The run record named above has the few lines of Python that turn it into ``set_power_activity``
+commands.
 
 Running a pass
 --------------
@@ -602,10 +637,11 @@ memory                    the workers are stopped while the router runs. Six wor
 own null edit             a round that misses a setup level reroutes the pass's nets once more on the start to
                           measure what rerouting alone moves, which costs another detailed route (10 to 14
                           minutes on the 10,000-cell core, about 40 at 45,000 cells)
-leakage figure            the tool prices moves with the Liberty mean of each cell's states, and reads about 9%
-                          above the judge's state-weighted leakage (97.26 against 89.00 uW on the core's
-                          baseline). Only the judge's figure counts for bar 1, and the tool's ranking of moves can
-                          differ from the judge's on a block with little slack
+leakage figure            without ``power.activity`` the tool prices moves with the Liberty mean of each data
+                          cell's states, and reads about 9% above the judge's state-weighted leakage (97.26
+                          against 89.00 uW on the core's baseline). Only the judge's figure counts for bar 1, and
+                          the tool's ranking of moves can differ from the judge's on a block with little slack.
+                          With the judge's workload duties the two figures agree
 negative start slack      an endpoint below zero at the start gets no allowance after routing, and each scene's
                           TNS is held to the start's less its own allowance, but ``slack_ps`` in the report is
                           the raw slack rather than the slack above floor
