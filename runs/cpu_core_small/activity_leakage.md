@@ -76,8 +76,11 @@ as committed (15 rounds) both stop in round 5, exit 1, with
 
     strathspey: failed: round5: 1 endpoints or pins under their floors and nothing left to revert (first zero$_DFF_PN0_/D at func_TT, setup)
 
-and every file in their `work` folders is equal byte for byte, but for the load times in the workers' `load.json`
-and the times of day in `progress.log`. That stop is not caused by the reader, and it is not traced here. With a copy
+and every file in their `work` folders is equal byte for byte, but for the load times in the workers' `load.json`,
+the output folder that their `worker.log` names and the times of day in `progress.log`. The reader has no part in that stop. The func_TT scene's worst endpoint
+(`zero$_DFF_PN0_/D`, 272.2253 ps at the start) still reads 272.2252 ps after round 5's moves and six older ones are
+taken back, and the scene's setup WNS is held without tolerance, so nothing is left to revert. It was not fixed
+here. With a copy
 of the configuration limited to 4 rounds both passes finish with one routing round (standard-cell leakage 5,018.1 to
 4,384.8 nW). Their `changes.tcl` (SHA-256 2e8c860b548a...), `report.tsv` (97c0108a40cf...), `final.v` and
 `final.def` are equal byte for byte (`cmp`), and so is `summary.json` but for the times and the log's output
