@@ -11,6 +11,7 @@ import re
 import subprocess
 import sys
 from dataclasses import dataclass
+from functools import cached_property
 from pathlib import Path
 
 import pytest
@@ -30,8 +31,9 @@ SCENES = ("func_SS", "func_TT", "func_FF", "test_SS", "test_TT", "test_FF")
 DURATION = 10000
 
 # Leakage states by family, as factors of the master's figure. NOR2 keeps its cell_leakage_power, which
-# then covers the share of time in which neither state holds.
+# then covers the share of time in which neither state holds. AND2 names only its inputs.
 STATES = {
+    "AND2": ([("!A * !B", 0.7), ("!A * B", 0.9), ("A * !B", 1.1), ("A * B", 1.3)], False),
     "INV": ([("A * !Y", 0.8), ("!A * Y", 1.2)], False),
     "BUF": ([("A * Y", 0.6), ("!A * !Y", 1.4)], False),
     "NAND2": ([("!A * !B * Y", 0.5), ("!A * B * Y", 1.0), ("A * !B * Y", 1.5), ("A * B * !Y", 2.0)], False),
@@ -53,7 +55,7 @@ class Cells:
 
 
 def activity_liberty(folder):
-    """The unit cells, with leakage states on every inverter, buffer, NAND2 and NOR2."""
+    """The unit cells, with leakage states on every inverter, buffer, AND2, NAND2 and NOR2."""
     folder.mkdir(parents=True, exist_ok=True)
     figure, area = {}, {}
 
@@ -105,12 +107,14 @@ def judged(cells, master, duty):
 
 # Test block
 # Every state cell sits between a launch and a capture register on nets of its own. ck buffers the clock,
-# bus\[3\] is a net as the database holds a bit of an escaped identifier, pb[2] a bit of a bus port, and rm
-# is a buffer with room to go, whose output net no workload file names.
+# bus\[3\] is a net as the database holds a bit of an escaped identifier, and pb[2] a bit of a bus port. rm
+# and rx are buffers with room to go. No file names the output net of rm, and the files give the output net
+# of rx another duty than its input net, so that its load sees a different duty once it is removed.
 NET_DUTY = {
     "clkb": 0.7, "nd_a": 0.3, "nd_b": 0.85, "nd_y": 0.6, "dv_a": 0.45, "dv_b": 0.2, "pt_a": 0.55,
     "nr_a": 0.25, "nr_b": 0.4, "nr_y": 0.45, "zz_y": 0.5, "bus\\[3\\]": 1.0, "bi_y": 0.0, "po_y": 0.7,
-    "pq_y": 0.15, "rm_a": 0.9, "rm_y": 0.35, "ds_a": 0.65, "ds_b": 0.1, "ds_y": 0.75,
+    "pq_y": 0.15, "rm_a": 0.9, "rm_y": 0.35, "ds_a": 0.65, "ds_b": 0.1, "ds_y": 0.75, "an_a": 0.6,
+    "an_b": 0.35, "an_y": 0.21, "rx_a": 0.75, "rx_b": 0.5, "rx_y": 0.3,
 }
 PORT_DUTY = {"clk": 0.8, "pa": 0.25, "pb[2]": 0.65}
 NO_DUTY = "zz_a"
@@ -126,9 +130,13 @@ START_DUTY = {
     "pq": {"A": 0.65, "Y": 0.15},
     "rm": {"A": 0.9, "Y": 0.9},
     "ds": {"A": 0.65, "B": 0.1, "Y": 0.75},
+    "an": {"A": 0.6, "B": 0.35},
+    "rx": {"A": 0.75, "Y": 0.5},
+    "rx_ld": {"A": 0.5, "Y": 0.3},
 }
 UNWEIGHTED = ("pt", "zz")
 LOAD_OF_REMOVED = "rm_ld"
+FINAL_DUTY = {LOAD_OF_REMOVED: {"A": 0.9, "Y": 0.35}, "rx_ld": {"A": 0.75, "Y": 0.3}}
 
 
 def stage(block, name, master, inputs, output):
@@ -157,10 +165,15 @@ def activity_block(clock_buffer=True):
     stage(block, "po", "INVx1_ASAP7_75t_SL", {"A": "pa"}, "po_y")
     stage(block, "pq", "INVx1_ASAP7_75t_SL", {"A": "pb[2]"}, "pq_y")
     stage(block, "ds", "NAND2x2_ASAP7_75t_SL", {"A": "ds_a", "B": "ds_b"}, "ds_y")
+    stage(block, "an", "AND2x2_ASAP7_75t_SL", {"A": "an_a", "B": "an_b"}, "an_y")
     block.cell("launch_rm", DFF, CLK="clk", D="din", QN="rm_a")
     block.cell("rm", "BUFx2_ASAP7_75t_R", A="rm_a", Y="rm_b")
     block.cell(LOAD_OF_REMOVED, "INVx1_ASAP7_75t_R", A="rm_b", Y="rm_y")
     block.cell("capture_rm", DFF, CLK="clk", D="rm_y", QN="rm_q")
+    block.cell("launch_rx", DFF, CLK="clk", D="din", QN="rx_a")
+    block.cell("rx", "BUFx2_ASAP7_75t_R", A="rx_a", Y="rx_b")
+    block.cell("rx_ld", "INVx1_ASAP7_75t_R", A="rx_b", Y="rx_y")
+    block.cell("capture_rx", DFF, CLK="clk", D="rx_y", QN="rx_q")
     return block
 
 
@@ -304,23 +317,32 @@ def read_rows(path):
 
 @dataclass
 class Pass:
+    """A pass on the stand-ins. Its report and summary are read in the test, which fails there if it did not run."""
     setup: Setup
     status: int
     stderr: str
-    rows: dict
-    summary: dict
+    out: Path
 
     @property
     def cells(self):
         return self.setup.cells
+
+    @cached_property
+    def rows(self):
+        assert self.status == 0, f"recover exited {self.status}: {self.stderr}"
+        return read_rows(self.out / "report.tsv")
+
+    @cached_property
+    def summary(self):
+        assert self.status == 0, f"recover exited {self.status}: {self.stderr}"
+        return json.loads((self.out / "summary.json").read_text())
 
 
 def run_pass(folder, monkeypatch, activity=None, file_name="activity.saif", block=None):
     setup = prepare(folder, monkeypatch, activity, file_name, block)
     out = folder / "out"
     status, stderr, _ = strathspey("recover", setup.config, "--out", out)
-    assert status == 0, f"recover exited {status}: {stderr}"
-    return Pass(setup, status, stderr, read_rows(out / "report.tsv"), json.loads((out / "summary.json").read_text()))
+    return Pass(setup, status, stderr, out)
 
 
 def start_figure(result, name, duty=None):
@@ -347,7 +369,7 @@ def assert_load_of_removed_at_start(result):
     # not settled, so either reading is accepted here.
     value = float(result.rows[LOAD_OF_REMOVED]["leakage_start_nw"])
     master = result.rows[LOAD_OF_REMOVED]["start_master"]
-    readings = [result.cells.figure[master], judged(result.cells, master, {"A": 0.9, "Y": 0.35})]
+    readings = [result.cells.figure[master], judged(result.cells, master, FINAL_DUTY[LOAD_OF_REMOVED])]
     assert any(value == pytest.approx(reading, rel=1e-5) for reading in readings), (value, readings)
     return value
 
@@ -368,7 +390,7 @@ def opensta_pass(tmp_path_factory):
 
 # SAIF
 def test_saif_net_and_port_duties_weight_the_states(saif_pass):
-    for name in ("nd", "nr", "bi", "po", "pq"):
+    for name in ("nd", "nr", "bi", "po", "pq", "an"):
         assert float(saif_pass.rows[name]["leakage_start_nw"]) == pytest.approx(
             start_figure(saif_pass, name, START_DUTY[name]), rel=1e-5), name
 
@@ -429,7 +451,7 @@ def test_output_duty_derived_when_all_inputs_have_duties(saif_pass):
 
 def test_net_without_time_gets_no_duty(saif_pass):
     # zz_a has T0 + T1 of zero: the pass runs, and zz keeps its master's figure
-    assert saif_pass.status == 0
+    assert saif_pass.status == 0, saif_pass.stderr
     figure = saif_pass.cells.figure[saif_pass.rows["zz"]["start_master"]]
     assert float(saif_pass.rows["zz"]["leakage_start_nw"]) == pytest.approx(figure, rel=1e-5)
 
@@ -453,7 +475,7 @@ def test_saif_summary_gives_the_file_hash(saif_pass):
 # Moves keep the duties
 def test_flavor_step_and_downsize_priced_with_the_same_duties(saif_pass):
     moved = 0
-    for name in ("nd", "nr", "bi", "po", "pq", "dv", "ds"):
+    for name in ("nd", "nr", "bi", "po", "pq", "dv", "ds", "an"):
         row = saif_pass.rows[name]
         expected = judged(saif_pass.cells, row["final_master"], START_DUTY[name])
         assert float(row["leakage_final_nw"]) == pytest.approx(expected, rel=1e-5), name
@@ -469,9 +491,21 @@ def test_removed_buffer_loads_see_its_input_net_duty(saif_pass):
         judged(saif_pass.cells, "BUFx2_ASAP7_75t_R", START_DUTY["rm"]), rel=1e-5)
     row = saif_pass.rows[LOAD_OF_REMOVED]
     assert row["final_master"] == "INVx1_ASAP7_75t_R"
-    expected = judged(saif_pass.cells, "INVx1_ASAP7_75t_R", {"A": 0.9, "Y": 0.35})
+    expected = judged(saif_pass.cells, "INVx1_ASAP7_75t_R", FINAL_DUTY[LOAD_OF_REMOVED])
     assert expected != pytest.approx(saif_pass.cells.figure["INVx1_ASAP7_75t_R"], rel=1e-3)
     assert float(row["leakage_final_nw"]) == pytest.approx(expected, rel=1e-5)
+
+
+def test_removed_buffer_loads_leave_their_own_net_duty(saif_pass):
+    # rx_b is high half the time by the file and rx_a 0.75, so the load of rx leaks less once rx is gone
+    assert saif_pass.rows["rx"]["action"] == "remove"
+    row = saif_pass.rows["rx_ld"]
+    start = judged(saif_pass.cells, "INVx1_ASAP7_75t_R", START_DUTY["rx_ld"])
+    final = judged(saif_pass.cells, "INVx1_ASAP7_75t_R", FINAL_DUTY["rx_ld"])
+    assert final != pytest.approx(start, rel=1e-3)
+    assert float(row["leakage_start_nw"]) == pytest.approx(start, rel=1e-5)
+    assert row["final_master"] == "INVx1_ASAP7_75t_R"
+    assert float(row["leakage_final_nw"]) == pytest.approx(final, rel=1e-5)
 
 
 def test_final_sum_uses_the_same_duties(saif_pass):
@@ -481,7 +515,7 @@ def test_final_sum_uses_the_same_duties(saif_pass):
         if master == "-":
             assert float(row["leakage_final_nw"]) == 0.0
             continue
-        duty = {"A": 0.9, "Y": 0.35} if name == LOAD_OF_REMOVED else START_DUTY.get(name)
+        duty = FINAL_DUTY.get(name, START_DUTY.get(name))
         expected = judged(saif_pass.cells, master, duty) if duty and family(master) in STATES \
             else saif_pass.cells.figure[master]
         assert float(row["leakage_final_nw"]) == pytest.approx(expected, rel=1e-5), name
@@ -512,8 +546,9 @@ def count_block():
 
 
 COUNT_FILE = """\
-# nd fully, zz fully, pt only on A
+# nd, zz and an fully, pt only on A
 set_power_activity -pins {nd/A nd/B nd/Y} -duty 0.5
+set_power_activity -pins {an/A an/B an/Y} -activity 0.3 -duty 0.5
 set_power_activity -pins {zz/A zz/Y} -activity 0.2 -duty 0.4
 
 set_power_activity -pins {pt/A} -duty 0.3
@@ -537,11 +572,12 @@ def test_summary_activity_figures(tmp_path, monkeypatch):
     assert isinstance(activity, dict), f"summary.json has no activity: {sorted(result.summary)}"
     digest = hashlib.sha256(COUNT_FILE.encode()).hexdigest()
     assert digest in [str(value).lower() for value in activity.values()]
-    # 9 pins named, 7 of them in the design, 6 of those state pins, and 2 instances (nd and zz) weighted
-    activity_figure(activity, ("named",), 9)
-    activity_figure(activity, ("found",), 7)
-    activity_figure(activity, ("state",), 6)
-    activity_figure(activity, ("weighted", "instances"), 2)
+    # 12 pins named and 10 of them in the design. 8 of those are state pins (the output of an is named in no
+    # state, and capture_nd has none), and 3 instances (nd, zz and an) are weighted.
+    activity_figure(activity, ("named",), 12)
+    activity_figure(activity, ("found",), 10)
+    activity_figure(activity, ("state",), 8)
+    activity_figure(activity, ("weighted", "instances"), 3)
     figure = result.cells.figure
     assert float(result.rows["nd"]["leakage_start_nw"]) == pytest.approx(
         judged(result.cells, "NAND2x1_ASAP7_75t_SL", {"A": 0.5, "B": 0.5, "Y": 0.5}), rel=1e-5)
@@ -583,7 +619,7 @@ def test_survey_uses_the_file_duties(tmp_path, monkeypatch):
         duty = START_DUTY.get(name)
         expected += judged(setup.cells, master, duty) if duty and family(master) in STATES else setup.cells.figure[master]
     load = setup.cells.figure["INVx1_ASAP7_75t_R"]
-    readings = [expected, expected - load + judged(setup.cells, "INVx1_ASAP7_75t_R", {"A": 0.9, "Y": 0.35})]
+    readings = [expected, expected - load + judged(setup.cells, "INVx1_ASAP7_75t_R", FINAL_DUTY[LOAD_OF_REMOVED])]
     assert any(result["leakage_nw"] == pytest.approx(reading, rel=1e-6) for reading in readings), \
         (result["leakage_nw"], readings)
 
