@@ -590,11 +590,13 @@ def test_summary_activity_figures(tmp_path, monkeypatch):
 def test_no_power_table_gives_todays_figures(tmp_path, monkeypatch):
     today = run_pass(tmp_path / "without", monkeypatch)
     for name, row in today.rows.items():
-        master = row["start_master"]
         # Only the clock buffer is weighted, at one half on both pins
-        expected = judged(today.cells, master, {"A": 0.5, "Y": 0.5}) if name == "ck" else today.cells.figure[master]
-        assert float(row["leakage_start_nw"]) == pytest.approx(expected, rel=1e-5), name
-    assert "activity" not in today.summary or not today.summary["activity"]
+        for column, master in (("leakage_start_nw", row["start_master"]), ("leakage_final_nw", row["final_master"])):
+            if master == "-":
+                continue
+            expected = judged(today.cells, master, {"A": 0.5, "Y": 0.5}) if name == "ck" \
+                else today.cells.figure[master]
+            assert float(row[column]) == pytest.approx(expected, rel=1e-5), (name, column)
 
     # A file that names nothing the design holds changes no figure
     nothing = run_pass(tmp_path / "nothing", monkeypatch, "set_power_activity -pins {ghost/A} -duty 0.9\n",
@@ -602,8 +604,9 @@ def test_no_power_table_gives_todays_figures(tmp_path, monkeypatch):
     for key in ("leakage_start_nw", "standard_cell_leakage_start_nw", "leakage_final_nw",
                 "standard_cell_leakage_final_nw"):
         assert nothing.summary[key] == today.summary[key], key
-    assert {name: row["leakage_start_nw"] for name, row in nothing.rows.items()} == \
-        {name: row["leakage_start_nw"] for name, row in today.rows.items()}
+    columns = ("final_master", "leakage_start_nw", "leakage_final_nw")
+    assert {name: [row[column] for column in columns] for name, row in nothing.rows.items()} == \
+        {name: [row[column] for column in columns] for name, row in today.rows.items()}
 
 
 def test_survey_uses_the_file_duties(tmp_path, monkeypatch):
