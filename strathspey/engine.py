@@ -34,6 +34,7 @@ SLACK_TOLERANCE = 0.01
 # beyond its level, never going below zero from above it.
 ESTIMATE_TOLERANCE = 0.1
 # A geometric edit reverted after routing for several failures reports the first of these
+_NO_DUTY = object()
 REVERT_REASONS = ("max_slew", "max_capacitance", "max_fanout", "no_slack", "hold_margin")
 
 
@@ -85,6 +86,7 @@ class Move:
     nets: tuple = ()
     changed_drivers: tuple = ()
     removed: object = None
+    moved_duty: dict = field(default_factory=dict)
     number: int | None = None
     input_drivers: tuple = ()
 
@@ -174,6 +176,7 @@ class Engine:
 
         self.activity_figures = None
         self.pin_duty = self._known_duties()
+        self._moved_duty = {}
         self._state_leakage = {}
 
     # Snapshot
@@ -231,24 +234,31 @@ class Engine:
         self.activity_figures = activity_figures(activity, resolved, self.netlist, self.typical, duty)
         return duty
 
-    def leakage(self, master, name=None):
+    def leakage(self, master, name=None, start=False):
         """Leakage in nW at the typical corner of the master, or of the master on instance name.
 
         On an instance whose state pins all have known duties, the states are weighted as the judge
-        weights them. Elsewhere it is the master's Liberty figure.
+        weights them. Elsewhere it is the master's Liberty figure. With start, the pins keep the duties
+        they had before any removal moved them to another net.
         """
         cell = self.typical.get(master) if master else None
         if cell is None:
             return 0.0
         if name is None or not cell.leakage_states:
             return cell.leakage
-        found = self._state_leakage.get((name, master))
+        pins = self.netlist.instance_pins.get(name, {})
+        duty = {pin: self._duty(pins.get(pin), start) for pin in cell.state_pins}
+        key = (master, tuple(sorted(duty.items())))
+        found = self._state_leakage.get(key)
         if found is None:
-            pins = self.netlist.instance_pins.get(name, {})
-            duty = {pin: self.pin_duty.get(pins.get(pin)) for pin in cell.state_pins}
             found = cell.leakage if None in duty.values() else cell.state_leakage(duty)
-            self._state_leakage[(name, master)] = found
+            self._state_leakage[key] = found
         return found
+
+    def _duty(self, path, start=False):
+        if not start and path in self._moved_duty:
+            return self._moved_duty[path]
+        return self.pin_duty.get(path)
 
     # Candidates
 
@@ -661,6 +671,12 @@ class Engine:
             (output_name, _), = netlist.outputs(move.instance)
             move.removed = netlist.remove(move.instance, input_name, output_name)
             self.merged_nets.add(move.removed.input_net)
+
+            # loads of a removed buffer see its input net's duty
+            input_duty = self._duty(move.removed.input_pin)
+            move.moved_duty = {load: self._moved_duty.get(load, _NO_DUTY) for load in move.removed.loads}
+            for load in move.removed.loads:
+                self._moved_duty[load] = input_duty
         else:
             netlist.swap(move.instance, move.new_master)
         self.history.setdefault(move.instance, []).append(move)
@@ -672,6 +688,11 @@ class Engine:
         netlist = self.netlist
         if move.kind == "remove":
             netlist.restore(move.removed)
+            for load, duty in move.moved_duty.items():
+                if duty is _NO_DUTY:
+                    self._moved_duty.pop(load, None)
+                else:
+                    self._moved_duty[load] = duty
         else:
             netlist.swap(move.instance, move.old_master)
         self._touch(move.instance)
@@ -1329,7 +1350,7 @@ class Engine:
                     scene, slack = self._limiting(name, reason, scene)
             else:
                 scene, slack = self._limiting(name, None, None)
-            rows.append(make_row(name, start, final, moves, reason, scene, slack, self.leakage(start, name),
+            rows.append(make_row(name, start, final, moves, reason, scene, slack, self.leakage(start, name, True),
                                  self.leakage(final, name), name in self.hold_cells))
         return rows
 

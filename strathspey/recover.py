@@ -258,8 +258,8 @@ def scene_figures(timings):
                    "hold_tns": timing.hold_tns} for name, timing in sorted(timings.items())}
 
 
-def total_leakage(engine, masters, leave_out=frozenset()):
-    return sum(engine.leakage(master, name) for name, master in masters.items()
+def total_leakage(engine, masters, leave_out=frozenset(), start=False):
+    return sum(engine.leakage(master, name, start) for name, master in masters.items()
                if master and master not in leave_out)
 
 
@@ -331,9 +331,9 @@ def run_pass(config_path, out_dir):
     final_masters = {name: engine.netlist.master.get(name) for name in start_masters}
     macros = macro_masters(config, libraries)
     summary = {
-        "leakage_start_nw": total_leakage(engine, start_masters),
+        "leakage_start_nw": total_leakage(engine, start_masters, start=True),
         "leakage_final_nw": total_leakage(engine, final_masters),
-        "standard_cell_leakage_start_nw": total_leakage(engine, start_masters, macros),
+        "standard_cell_leakage_start_nw": total_leakage(engine, start_masters, macros, start=True),
         "standard_cell_leakage_final_nw": total_leakage(engine, final_masters, macros),
         "standard_cell_area_start_um2": total_area(engine, start_masters, macros),
         "standard_cell_area_final_um2": total_area(engine, final_masters, macros),
@@ -383,7 +383,7 @@ def _routed_pass(config, config_path, libraries, families, single_view, work, lo
         engine.snapshot(start_timings)
         start = Start(scene_figures(start_timings), dict(engine.start_master), names, resolved_start)
         changes = ChangeList.for_inputs(config.design_database, config.design_netlist, config_path,
-                                        config.route.threads)
+                                        config.route.threads, settings.activity)
 
         clock.step("decision rounds")
         start_graphs = engine.build_graphs(start_timings)
@@ -665,7 +665,8 @@ def _fallback(config, config_path, libraries, families, single_view, names, work
         timings = decision_rounds(engine, pool, timings, config, folder, log, FLAVOR_ONLY, False, "fallback")
     finally:
         pool.quit()
-    changes = ChangeList.for_inputs(config.design_database, config.design_netlist, config_path, config.route.threads)
+    changes = ChangeList.for_inputs(config.design_database, config.design_netlist, config_path, config.route.threads,
+                                    Settings.from_config(config).activity)
     swaps = [edit for edit in engine.routing_edits() if edit.kind == "swap"]
     changes.add_final(swaps)
     outputs = handoff.write_outputs(config.design_database, swaps, config, folder / "output")

@@ -10,6 +10,7 @@ import pkgutil
 import re
 import subprocess
 import sys
+import tempfile
 from dataclasses import dataclass
 from functools import cached_property
 from pathlib import Path
@@ -23,6 +24,7 @@ from fakes2 import Databases, install
 from harness import DFF, base_block, write_config
 from strathspey import check, cli
 from strathspey.check import DatabaseView
+from strathspey.design import Design
 
 REAL_CHECK = check.check_inputs
 TINY = ROOT / "tests" / "cases" / "tiny"
@@ -243,14 +245,23 @@ def database_view(block, cells):
     return view
 
 
-def replace_openroad_in_step_one(monkeypatch, view):
+def replace_openroad_in_step_one(monkeypatch, view, block, folder):
     """Step 1 runs as it is, except where it would start OpenROAD or read the empty stand-in files."""
     for module_info in pkgutil.iter_modules(package.__path__):
         if module_info.name != "__main__":
             importlib.import_module(f"strathspey.{module_info.name}")
+
+    def constraints(config, single_view, openroad="openroad", graph=False):
+        if not graph:
+            return None
+        with tempfile.TemporaryDirectory() as scratch:
+            path = Path(scratch) / "check_graph.tsv"
+            block.write_graph(path)
+            return Design.from_graph_files([str(path)])
+
     stand_ins = {
         check.read_database: lambda path, openroad="openroad": view,
-        check.check_constraints: lambda config, single_view, openroad="openroad": None,
+        check.check_constraints: constraints,
         check.check_spef: lambda path, database: 1,
         check.check_netlist: lambda path, database: None,
     }
@@ -295,7 +306,7 @@ def prepare(folder, monkeypatch, activity=None, file_name="activity.saif", block
 
     block = block or activity_block()
     block.write_verilog(folder / "design" / "block.v")
-    replace_openroad_in_step_one(monkeypatch, database_view(block, cells))
+    replace_openroad_in_step_one(monkeypatch, database_view(block, cells), block, folder / "stand_ins")
     databases = Databases(folder / "stand_ins", folder / "design" / "block.odb", block, {"zq": (0.0, 300.0)})
     install(monkeypatch, databases, REAL_CHECK)
     return Setup(folder, config, cells, block, databases, path)
