@@ -508,8 +508,10 @@ Two formats are read, told apart by their content:
   required ``-duty``, one command to a line, with comments and blank lines. A port's duty reaches every pin on its
   net, and a pin's duty that pin alone.
 
-Names are compared without their escapes, so ``a_q\[3\]`` in a file matches ``a_q[3]`` in the database and the
-other way round. A name that the database does not hold is counted, not fatal, in either format. A duty from the
+Names are compared without their escapes and with ``/`` and ``.`` taken as the same separator, since a flat
+netlist keeps the hierarchy's dots in its instance names. So ``a_q\[3\]`` in a file matches ``a_q[3]`` in the
+database, and ``u_core/u_alu/_12_/A`` matches ``u_core.u_alu._12_/A``. Where a file gives a pin its own duty and
+its net another, the pin's own wins, and otherwise a later line wins over an earlier one. A name that the database does not hold is counted, not fatal, in either format. A duty from the
 file wins over the clock's 0.5 and over a derived one. An output pin gets a derived duty only where the file gives
 it none and every input of its function has a duty from the file or the clock rule, and a derived duty is not used
 to derive another. An empty file gives no duty.
@@ -761,7 +763,8 @@ by SHA-256 and records the pass as it ran:
    eco_swap_master u_lsu/_0042_ INVx1_ASAP7_75t_R
    eco_end
 
-Within a round, edits are sorted by instance name. A pass with no geometric edit has no ``eco_route`` line. The
+A pass with ``power.activity`` adds ``-activity`` with that file's SHA-256 after ``-config``, since the
+duties decide the ranking. Within a round, edits are sorted by instance name. A pass with no geometric edit has no ``eco_route`` line. The
 same inputs give the same list byte for byte.
 
 Report

@@ -471,12 +471,12 @@ def figures(activity, resolved, netlist, library, duty):
         state_pins += sum(path in resolved.duties for path in paths)
         weighted += all(path in duty for path in paths)
     return {"file": activity.path, "format": activity.format, "sha256": activity.sha256,
-            "pins_named": resolved.named, "pins_found": resolved.found, "state_pins_from_file": state_pins,
+            "names": resolved.named, "names_found": resolved.found, "state_pins_from_file": state_pins,
             "instances_weighted": weighted}
 
 
 def describe(result):
     return (f"activity {result['file']} ({result['format']}, SHA-256 {result['sha256'][:12]}): "
-            f"{result['pins_named']} names, {result['pins_found']} found in the design, "
+            f"{result['names']} names, {result['names_found']} found in the design, "
             f"{result['state_pins_from_file']} state pins with a duty from the file, "
             f"{result['instances_weighted']} instances weighted by their states")

@@ -12,7 +12,7 @@ from .errors import InputError
 
 HEADER = "# strathspey change list, written by strathspey recover"
 SOURCE = "source $::env(STRATHSPEY_TCL)/eco.tcl"
-HASHED_INPUTS = ("database", "netlist", "config")
+HASHED_INPUTS = ("database", "netlist", "config", "activity")
 
 _BARE_WORD = re.compile(r"[A-Za-z0-9_.:/+\-]+")
 _SHA256 = re.compile(r"[0-9a-f]{64}")
@@ -219,9 +219,11 @@ class ChangeList:
         self.ended = False
 
     @classmethod
-    def for_inputs(cls, database, netlist, config, threads: int) -> ChangeList:
-        return cls({"database": sha256_file(database), "netlist": sha256_file(netlist),
-                    "config": sha256_file(config)}, threads)
+    def for_inputs(cls, database, netlist, config, threads: int, activity=None) -> ChangeList:
+        hashes = {"database": sha256_file(database), "netlist": sha256_file(netlist), "config": sha256_file(config)}
+        if activity:
+            hashes["activity"] = sha256_file(activity)
+        return cls(hashes, threads)
 
     def __eq__(self, other):
         return isinstance(other, ChangeList) and self.text() == other.text()

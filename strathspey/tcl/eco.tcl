@@ -671,7 +671,7 @@ proc eco_begin {args} {
   }
   set options [dict create]
   foreach {option value} $args {
-    if {$option ni {-database -netlist -config -threads}} {
+    if {$option ni {-database -netlist -config -activity -threads}} {
       eco::fail "eco_begin: unknown option $option"
     }
     dict set options $option $value

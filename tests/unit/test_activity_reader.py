@@ -131,8 +131,8 @@ def test_the_files_duties_weight_the_states_and_win_over_the_clock(tmp_path, mon
     assert engine.leakage("INVx1_ASAP7_75t_SL", "load1") == pytest.approx(8 * 0.6 * 0.6 + 12 * 0.4 * 0.4)
     # BUFx2 SL is 24 nW at A * Y and 36 nW at !A * !Y, here at 0.4 and 0.6 rather than the clock's 0.5
     assert engine.leakage("BUFx2_ASAP7_75t_SL", "ck1") == pytest.approx(24 * 0.4 * 0.6 + 36 * 0.6 * 0.4)
-    assert engine.activity_figures["pins_named"] == 5
-    assert engine.activity_figures["pins_found"] == 4
+    assert engine.activity_figures["names"] == 5
+    assert engine.activity_figures["names_found"] == 4
     assert engine.activity_figures["state_pins_from_file"] == 5
     assert engine.activity_figures["instances_weighted"] == 3
 
