@@ -306,7 +306,7 @@ not time, an unreadable row or a scene without a matched endpoint is an input er
 After routing, the check is made strictly first. An endpoint whose data and clock cones hold no edit (see the
 association of edits below) is held to its setup floor and to a hold slack of at least zero. An edited endpoint is
 held to its floor plus the timer margin, or to its start slack where that is lower, in setup and in hold. Every pin
-keeps its limits, and every scene's setup WNS and TNS must be at least the start's, compared without tolerance. A
+keeps its limits, and every scene's setup WNS and TNS must be at least the start's, compared to the timer's rounding alone. A
 round that passes the strict check is accepted.
 
 The macro and router margins hold moves back from estimates in the decision rounds and the final flavor round, but
@@ -338,7 +338,7 @@ that figure itself on the nets it routed:
    ``margins.null_spread`` where that names a file.
 3. The check is then made again. Every endpoint may fall below its strict setup level by its scene's WNS allowance,
    but an endpoint at or above zero at the start never goes below zero. Every scene's setup WNS and TNS must be at
-   least the start's less its WNS and TNS allowances, compared without tolerance. Hold and pin limits keep their
+   least the start's less its WNS and TNS allowances, compared to the timer's rounding alone. Hold and pin limits keep their
    strict levels.
 4. A round that passes this check is accepted, and routing ends with it. Otherwise what still fails is repaired as
    step 6 describes, with geometric reverts for round ``k + 1``, or after the last round the pass falls back. An
@@ -351,7 +351,7 @@ after a round that fails the strict check on setup alone.
 The accepted allowance also binds steps 7 and 8. The final flavor round holds an endpoint that was accepted below
 its strict level to its routed slack, as it holds any endpoint already under its level. Its check after every
 batch, and the fresh verification, hold every scene's setup WNS and TNS at the start's less the accepted
-allowance, without tolerance.
+allowance, to the timer's rounding alone.
 
 The pass keeps the null edit of the accepted round under ``work/null<k>``, and ``own_spread`` in ``summary.json``
 gives, for every round that made one, each scene's spread and allowance in ps and the null edit's seconds. The bars
@@ -585,7 +585,11 @@ endpoint or pin below its floor, the largest estimated loss first, until every s
 batch or a routing round holds every endpoint to the lower of where it was and its floor plus margins, less
 0.1 ps, and an endpoint at or above zero slack never goes below zero. The tolerance does not apply to a scene as a
 whole: its setup WNS and TNS must stay at least at the start's (less an accepted allowance, see Own null edit),
-because bar 2 has no tolerance. Where a scene falls short, every endpoint under its start WNS, and for TNS every
+because bar 2 has no tolerance. A scene's figures are compared only to the timer's own rounding, 0.001 ps for WNS
+and 0.001 ps for each endpoint below zero for TNS. The workers print slack to 0.0001 ps, and a batch applied and
+then taken back in full can leave the worst endpoint one such step from its start value (272.2252 ps against
+272.2253 ps on the tiny block), which without this rounding leaves nothing to revert and stops the pass. Where a
+scene falls short, every endpoint under its start WNS, and for TNS every
 endpoint below zero that is worse than at the start, counts as under its floor. Without the first rule, an endpoint that the
 estimate placed exactly on its level before routing would fail after it by construction. Rounds repeat until
 no admissible move remains or ``limits.rounds`` is reached.
