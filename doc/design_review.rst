@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the plan. Each finding below comes with the case that shows it, and the plan was fixed before the code was written.
 A second round of cases was worked through the plan later (rows S1 to S4). Rows S5 and S6 come from runs of the
 tool on the reduced core, and rows S7 and S8 from the first full-size pass. Rows S13 to S21 come from reading what
-had landed after the full-size pass of ``runs/cpu_core/full_pass_s4.md``. A row stays open until the test or run
-that covers it exists and passes.
+had landed after the full-size pass of ``runs/cpu_core/full_pass_s4.md``. Rows S22 to S31 come from a review of
+two specification changes (workload activity and a scene's rounding) by a reviewer who saw only the requirements
+and the specification. A row stays open until the test or run that covers it exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +326,11 @@ that covers it exists and passes.
        pins at duty 0.5 and reads 9.3% high. The rest needs the workload's duties. Over the baseline's flavor steps
        the two figures rank alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge
        saving of 500 moves.
-     - ``test_leakage_states.py`` (pass); ``runs/cpu_core/leakage_figure.md``; agreement within 1% (open)
+     - ``test_leakage_states.py`` (pass); ``runs/cpu_core/leakage_figure.md``. With the judge's workload duties as
+       ``power.activity`` (specification, Workload activity) the tool's standard-cell leakage of the reduced start
+       equals the judge's to 0.0001 nW, against 7.5% high without (``runs/cpu_core_small/activity_leakage.md``,
+       ``test_spec_activity.py``, 39 cases by a second author from the specification). No pass has run with the
+       duties, and the full-size core was not measured (open at full size)
    * - S21
      - Routing rounds took 36 and 31 minutes at full size (the second for 6 destroyed nets) against 25, and a
        reduced round 15 minutes, because the detailed router works over the whole die in its first iterations.
@@ -345,3 +350,70 @@ that covers it exists and passes.
        ``test_route_steps_tiny.py`` (two of its three tests fail on the previous router script). Pin access and
        iteration 0 still visit every tile, so the full-size round stays over 25 minutes (open, three attempts
        recorded)
+   * - S22
+     - A scene's WNS and TNS were held without tolerance, and on the tiny block a batch taken back in full left the
+       worst endpoint 0.0001 ps under its start, so nothing was left to revert and the pass stopped with exit 1.
+     - high
+     - Every check of a scene compares with the rounding ``r`` of 0.001 ps, fresh or incremental (specification,
+       Decision engine).
+     - ``test_spec_scene_rounding.py`` and the tiny pass of the user guide (see the README)
+   * - S23
+     - Review: the first text scaled the TNS rounding with the endpoints below zero, so 200 negative endpoints
+       allowed 0.2 ps, more than ``spread_timer`` and more than the judge's null edit allows.
+     - high
+     - ``r`` is one fixed 0.001 ps for WNS and TNS.
+     - specification text; ``test_spec_scene_rounding.py``
+   * - S24
+     - Review: with ``r`` in the incremental checks only, a fresh verification could fail what the final flavor
+       round accepted, and a scene with no allowance can end up to ``r`` under its start, while bar 2 has no
+       tolerance.
+     - high
+     - The same rule in every check, so the pass cannot fall back on its own rounding. The loss of up to 0.001 ps
+       in a scene with no allowance is a tenth of the judge's printed step of 0.01 ps; it is listed as a known
+       issue.
+     - open (known issue)
+   * - S25
+     - Review: ``r`` rests on one 0.0001 ps residue on the tiny block; at full size the residue may be larger.
+     - medium
+     - Measure the largest residue of a full revert on the full-size core, as ``timer`` and ``spread_timer`` were
+       measured.
+     - open
+   * - S26
+     - Review: where a scene fell short, every endpoint under the start WNS counted as under its floor, so an
+       endpoint left 0.0001 ps low by a full revert was named with nothing to revert.
+     - medium
+     - Only endpoints more than ``r`` under the limit are named.
+     - ``test_spec_scene_rounding.py``
+   * - S27
+     - Review: the Leakage section still said the master figure prices every move and that the weighting changes no
+       decision, against the new rule that moves are ranked by the weighted figures.
+     - medium
+     - Both sentences now say that the weighted figure prices a move wherever the cell's state pins all have
+       duties.
+     - specification text
+   * - S28
+     - Review: a cell whose state pins are only partly covered by the file keeps its mean figure, while covered
+       cells are priced at their weighted figure (62% of the mean for a NAND2 at duty 0.5), so a sparse file biases
+       the ranking toward the cells it misses.
+     - medium
+     - Not fixed. The summary gives the names and the share found; the judge's own file covers every pin.
+     - open (known issue)
+   * - S29
+     - Review: a removed buffer's loads take its input net's duty, but the revert of that removal and the start
+       figures were not defined.
+     - medium
+     - A restore gives the loads their own duties back, and the start figures keep the start's duties.
+     - ``test_spec_activity.py`` (removal cases)
+   * - S30
+     - Review: nothing checks that the file is the judge's workload: a testbench SAIF whose block sits below the
+       top scope, or another block's file, matches nothing and the pass runs without duties.
+     - medium
+     - Not fixed. ``check`` prints the names found; a ``scope`` key or a minimum share found is not built.
+     - open (known issue)
+   * - S31
+     - Review: smaller points. SAIF ``TB``, ``IK`` and ``COND`` records are refused; names that collide after
+       escapes are dropped or after ``/`` and ``.`` are merged have no rule; the file is parsed again at step 3
+       after ``check``.
+     - low
+     - Not fixed.
+     - open (known issue)

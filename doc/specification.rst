@@ -468,7 +468,8 @@ Leakage
 Leakage is read from the Liberty views of the typical corner, in nW. Every master has one figure. It is the cell's
 ``cell_leakage_power`` if it has one, else for each supply pin the unconditional ``leakage_power`` value (or the mean
 of the state values when there is none), summed over the supply pins. In the ASAP7 views the unconditional value is
-the mean of the states. This figure orders the flavors and prices every move.
+the mean of the states. This figure orders the flavors, and it prices every move on a cell whose state pins do
+not all have known duties.
 
 The judge's power report weights the states instead, by OpenSTA's rule. Each ``leakage_power`` group with a ``when``
 condition counts with the chance that its condition holds, and the unconditional groups are then ignored. A
@@ -483,7 +484,8 @@ these blocks are symmetric, and on an output whose inputs all have known duties.
 inverters that clock tree synthesis leaves without an output net as balancing loads. A cell whose state pins all
 have known duties is weighted as the judge weights it, and every other cell keeps its master's figure. The report
 rows, the sums in ``summary.json`` and the survey use these figures. Clock-network cells are never edited, so the
-weighting changes the sums but no decision.
+weighting changes the sums but no decision. With a workload's activity (below) data cells are weighted too, and
+their moves are priced with the weighted figures.
 
 Workload activity
 ^^^^^^^^^^^^^^^^^
@@ -522,7 +524,10 @@ gives ``activity`` only when a file is named, with ``sha256`` (of the file), ``n
 port or pin), ``names_found`` (of those, held by the database), ``state_pins_from_file`` (state pins of standard
 cells whose duty comes from the file) and ``instances_weighted`` (instances weighted by their states, clock cells
 included). Moves are ranked with the same weighted figures as the report. A removed buffer's loads take the duty
-of the buffer's input net from then on, and the start figures keep the start's duties.
+of the buffer's input net while it is removed, and get their own back if it is restored. The start figures keep
+the start's duties. A cell whose state pins are only partly covered keeps its master's figure, so a file that
+misses many pins biases the ranking toward the cells it misses; the names and their share found are in the
+summary for that reason.
 
 The remaining difference comes from the data cells and needs the workload's duties. On the full-size baseline the
 tool's standard-cell leakage at TT is 97.26 uW and the judge's 89.00 uW. Of the 8.26 uW, 5.0 uW is the weight that
@@ -582,17 +587,20 @@ takes back.
 
 After the workers apply a batch and time it incrementally, the controller reverts moves associated with every
 endpoint or pin below its floor, the largest estimated loss first, until every scene is clean. The check after a
-batch or a routing round holds every endpoint to the lower of where it was and its floor plus margins, less
-0.1 ps, and an endpoint at or above zero slack never goes below zero. The tolerance does not apply to a scene as a
-whole: its setup WNS and TNS must stay at least at the start's (less an accepted allowance, see Own null edit),
-because bar 2 has no tolerance. A scene's figures are compared only to the timer's own rounding, 0.001 ps for WNS
-and 0.001 ps for each endpoint below zero for TNS. The workers print slack to 0.0001 ps, and a batch applied and
-then taken back in full can leave the worst endpoint one such step from its start value (272.2252 ps against
-272.2253 ps on the tiny block), which without this rounding leaves nothing to revert and stops the pass. Where a
-scene falls short, every endpoint under its start WNS, and for TNS every
-endpoint below zero that is worse than at the start, counts as under its floor. Without the first rule, an endpoint that the
-estimate placed exactly on its level before routing would fail after it by construction. Rounds repeat until
-no admissible move remains or ``limits.rounds`` is reached.
+batch or a routing round holds every endpoint to the lower of where it was and its floor plus margins, less 0.1 ps,
+and an endpoint at or above zero slack never goes below zero. The tolerance does not apply to a scene as a whole:
+its setup WNS and TNS must stay at least at the start's (less an accepted allowance, see Own null edit), because
+bar 2 has no tolerance. A scene's figures are compared only to the timer's rounding ``r`` of 0.001 ps: a scene
+holds while its setup WNS is at least the start's less its allowance less ``r``, and the same for TNS. The workers
+print slack to 0.0001 ps, and a batch applied and then taken back in full can leave the worst endpoint one such
+step from its start value (272.2252 ps against 272.2253 ps on the tiny block), which without the rounding leaves
+nothing to revert and stops the pass. ``r`` is ten print steps, set from that one case, and the same rule holds in
+every check of a scene, fresh or incremental, so a check after routing cannot fail what the rounds before it
+accepted. A scene with no allowance can therefore end up to 0.001 ps under its start, which is a tenth of the
+judge's printed step of 0.01 ps. Where a scene falls short, every endpoint more than ``r`` under its start WNS less
+the allowance, and for TNS every endpoint below zero that is worse than at the start, counts as under its floor.
+Without the first rule, an endpoint that the estimate placed exactly on its level before routing would fail after
+it by construction. Rounds repeat until no admissible move remains or ``limits.rounds`` is reached.
 
 Each trim is a worker apply and a timing dump, about a minute at 45,000 cells, so an endpoint gets at most three
 trims in a round:

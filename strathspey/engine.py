@@ -29,6 +29,8 @@ SHARE_PS = 5.0
 WEIGHT_FLOOR = 0.01
 WEIGHT_EPSILON = 1e-6
 SLACK_TOLERANCE = 0.01
+# A batch taken back in full can leave a scene's WNS a print step (0.0001 ps) off its start value
+SCENE_ROUNDING = 0.001
 # The estimate follows a slew change two stages on. A slew change travels farther, fading, and moves
 # endpoints by a few hundredths of a ps, so the check after a batch lets an endpoint lose this much
 # beyond its level, never going below zero from above it.
@@ -1084,8 +1086,8 @@ class Engine:
         for scene in scenes if scenes is not None else [scene for scene, _ in self.settings.scenes]:
             timing, start = timings[scene], start_figures[scene]
             allow_wns, allow_tns = allowance.get(scene, (0.0, 0.0))
-            wns_limit = start["setup_wns"] - allow_wns
-            tns_limit = start["setup_tns"] - allow_tns
+            wns_limit = start["setup_wns"] - allow_wns - SCENE_ROUNDING
+            tns_limit = start["setup_tns"] - allow_tns - SCENE_ROUNDING
             wns_low = math.isfinite(timing.wns) and math.isfinite(wns_limit) and timing.wns < wns_limit
             tns_low = math.isfinite(timing.tns) and math.isfinite(tns_limit) and timing.tns < tns_limit
             if not (wns_low or tns_low):
