@@ -264,3 +264,109 @@ def test_tns_loss_beyond_rounding_of_the_negative_endpoints_is_trimmed(tmp_path,
     assert result.rows[SIDE_OF_NEGATIVE]["action"] == "none"
     assert_kept(result, SIDE_OF_WORST, INV_R)
     assert result.tns("final") == pytest.approx(result.tns("start"), abs=1e-6)
+
+
+# Post-route strict check
+def test_strict_check_accepts_a_wns_loss_within_rounding(tmp_path, monkeypatch):
+    # routing leaves w, unedited, 0.0008 ps under the start WNS, so the round passes without a null edit
+    result = run_pass(tmp_path, monkeypatch, worst_ps=WORST_ABOVE_ZERO_PS, negatives=False,
+                      rounds={1: moved_at_scene({WORST: -0.0008})})
+    assert len(result.databases.rounds) == 1
+    assert result.databases.null_edits == []
+    assert result.summary["own_spread"] == []
+    assert not result.from_start
+    assert result.rows["g_buffer"]["action"] == "remove"
+    assert result.rows["w_mid"]["action"] == "none"
+    assert result.wns("final") == pytest.approx(WORST_ABOVE_ZERO_PS - 0.0008, abs=1e-6)
+
+
+def test_strict_check_refuses_a_wns_loss_beyond_rounding(tmp_path, monkeypatch):
+    # 0.002 ps under the start WNS is a setup shortfall: the pass makes its own null edit, which moves
+    # nothing, and the loss does not stand
+    result = run_pass(tmp_path, monkeypatch, worst_ps=WORST_ABOVE_ZERO_PS, negatives=False,
+                      rounds={1: moved_at_scene({WORST: -0.002})})
+    assert len(result.databases.null_edits) == 1
+    assert [entry["round"] for entry in result.summary["own_spread"]] == [1]
+    assert result.wns("final") >= WORST_ABOVE_ZERO_PS - 0.001
+
+
+# Post-route check with the own null edit's allowance
+@pytest.mark.parametrize("beyond, accepted", [(0.0008, True), (0.002, False)])
+def test_allowed_check_holds_wns_to_the_same_rounding(tmp_path, monkeypatch, beyond, accepted):
+    # The null edit moves the WNS by 0.51 ps, so 0.5 ps is allowed, and routing takes beyond that from w
+    loss = ALLOWANCE_PS + beyond
+    result = run_pass(tmp_path, monkeypatch, worst_ps=WORST_ABOVE_ZERO_PS, negatives=False,
+                      rounds={1: moved_at_scene({WORST: -loss})}, nulls=[moved_at_scene({WORST: -NULL_MOVE_PS})])
+    [entry] = result.summary["own_spread"]
+    assert entry["scenes"][SCENE]["allow_wns_ps"] == pytest.approx(ALLOWANCE_PS, abs=1e-4)
+    assert not result.from_start
+    assert len(result.databases.rounds) == 1
+    if accepted:
+        assert result.rows["w_mid"]["action"] == "none"
+        assert result.rows["g_buffer"]["action"] == "remove"
+        assert result.wns("final") == pytest.approx(WORST_ABOVE_ZERO_PS - loss, abs=1e-6)
+    else:
+        assert result.rows["w_mid"]["action"] == "flavor_down"
+        assert result.wns("final") >= WORST_ABOVE_ZERO_PS - ALLOWANCE_PS - 0.001
+
+
+# Final flavor round
+@pytest.mark.parametrize("allowed", [False, True], ids=["strict", "with_allowance"])
+@pytest.mark.parametrize("beyond, kept", [(0.0008, True), (0.002, False)], ids=["within", "beyond"])
+def test_final_flavor_round_holds_wns_to_the_same_rounding(tmp_path, monkeypatch, allowed, beyond, kept):
+    # One decision round takes w_side to L, and the final flavor round's step to R costs w the accepted
+    # allowance and beyond. With an allowance, routing takes 0.4 ps of w's 0.5 ps and the rest goes here.
+    routed = 0.4 if allowed else 0.0
+    options = {"rounds": {1: moved_at_scene({WORST: -routed})}}
+    if allowed:
+        options["nulls"] = [moved_at_scene({WORST: -NULL_MOVE_PS})]
+    allowance = ALLOWANCE_PS if allowed else 0.0
+    final_loss = allowance - routed + beyond
+    result = run_pass(tmp_path, monkeypatch, worst_ps=WORST_ABOVE_ZERO_PS, negatives=False,
+                      config_changes=(ONE_DECISION_ROUND,),
+                      offsets=[loss_while(WORST, final_loss, swapped_to(SIDE_OF_WORST, INV_R))], **options)
+    assert not result.from_start
+    assert len(result.summary["own_spread"]) == (1 if allowed else 0)
+    assert "eco_swap_master w_side INVx1_ASAP7_75t_L" in result.changes.split("eco_route 1", 1)[0]
+    final_round = result.changes.partition("# final flavor round")[2]
+    if kept:
+        assert_kept(result, SIDE_OF_WORST, INV_R)
+        assert f"eco_swap_master {SIDE_OF_WORST} {INV_R}" in final_round
+        assert result.trims("final1") == [], result.log
+        assert result.wns("final") == pytest.approx(WORST_ABOVE_ZERO_PS - allowance - beyond, abs=1e-6)
+    else:
+        assert_trimmed(result, SIDE_OF_WORST, INV_L, "final1")
+        assert SIDE_OF_WORST not in final_round
+        assert result.wns("final") >= WORST_ABOVE_ZERO_PS - allowance - 0.001
+
+
+# Fresh verification
+@pytest.mark.parametrize("allowed", [False, True], ids=["strict", "with_allowance"])
+def test_fresh_verification_accepts_a_wns_loss_within_rounding(tmp_path, monkeypatch, allowed):
+    # The fresh workers read w 0.0008 ps under the start WNS, less the accepted allowance
+    result = run_pass(tmp_path, monkeypatch, worst_ps=WORST_ABOVE_ZERO_PS, negatives=False,
+                      **fresh_options(allowed, 0.0008))
+    assert not result.from_start
+    assert result.rows["g_buffer"]["action"] == "remove"
+    allowance = ALLOWANCE_PS if allowed else 0.0
+    assert result.wns("final") == pytest.approx(WORST_ABOVE_ZERO_PS - allowance - 0.0008, abs=1e-6)
+
+
+@pytest.mark.parametrize("allowed", [False, True], ids=["strict", "with_allowance"])
+def test_fresh_verification_refuses_a_wns_loss_beyond_rounding(tmp_path, monkeypatch, allowed):
+    # 0.002 ps beyond fails the routed result and then the fallback, whose output reads the same loss
+    with pytest.raises(CheckFailed, match="fresh verification failed on the flavor-only fallback"):
+        run_pass(tmp_path, monkeypatch, worst_ps=WORST_ABOVE_ZERO_PS, negatives=False,
+                 **fresh_options(allowed, 0.002))
+
+
+def fresh_options(allowed, beyond):
+    """Routing takes 0.4 ps from w against a 0.5 ps allowance, or nothing without one, and the written
+    database reads the rest of the allowance and beyond."""
+    routed = 0.4 if allowed else 0.0
+    options = {"rounds": {1: moved_at_scene({WORST: -routed})}}
+    if allowed:
+        options["nulls"] = [moved_at_scene({WORST: -NULL_MOVE_PS})]
+    allowance = ALLOWANCE_PS if allowed else 0.0
+    options["offsets"] = [loss_while(WORST, allowance - routed + beyond, in_the_output)]
+    return options
