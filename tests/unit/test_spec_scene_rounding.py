@@ -2,13 +2,15 @@
 
 import copy
 import json
+import subprocess
+import sys
 from dataclasses import dataclass
 from pathlib import Path
 
 import pytest
 
 import fakes3
-from conftest import LIBERTY
+from conftest import LIBERTY, ROOT
 from fakes3 import install
 from harness import DFF, base_block, checked_inputs, write_config
 from strathspey import worker as worker_module
@@ -370,3 +372,17 @@ def fresh_options(allowed, beyond):
     allowance = ALLOWANCE_PS if allowed else 0.0
     options["offsets"] = [loss_while(WORST, allowance - routed + beyond, in_the_output)]
     return options
+
+
+# The tiny block end to end (needs make tiny; several minutes)
+@pytest.mark.xdist_group("tiny_recover_pass")
+def test_tiny_pass_of_the_user_guide_finishes(tmp_path):
+    build = ROOT / "build" / "tiny"
+    for path in (build / "tiny_alu.odb", build / "tiny_alu.v", build / "spef" / "TT.spef"):
+        assert path.is_file(), f"{path} is missing: run make tiny"
+    out = tmp_path / "pass"
+    finished = subprocess.run([sys.executable, "-m", "strathspey", "recover", "tests/cases/tiny/tiny.toml",
+                               "--out", str(out)], cwd=ROOT, capture_output=True, text=True, timeout=3600)
+    assert finished.returncode == 0, finished.stderr[-3000:]
+    assert (out / "changes.tcl").is_file() and (out / "report.tsv").is_file()
+    assert len((out / "report.tsv").read_text().splitlines()) > 1
