@@ -33,9 +33,8 @@ NEGATIVE_PS = -5.0
 WORST_BELOW_ZERO_PS = -10.0
 WORST_ABOVE_ZERO_PS = 20.0
 
-# Six endpoints start below zero (w, t and n2 to n5), so TNS is held within 0.006 ps. The block has
-# eighteen endpoints in all, so 0.009 ps lies beyond the rounding of the negative ones but within
-# 0.001 ps for every endpoint.
+# Six endpoints start below zero (w, t and n2 to n5). TNS is held within one fixed 0.001 ps, not
+# 0.001 ps for each of them.
 NEGATIVE_ENDPOINTS = 6
 SPREAD_TIMER_PS = 0.01
 NULL_MOVE_PS = 0.51
@@ -245,9 +244,9 @@ def test_fully_reverted_batch_two_steps_off_stops_the_pass(tmp_path, monkeypatch
 
 
 # Decision rounds, scene TNS
-@pytest.mark.parametrize("loss", [0.004, 0.0055])
-def test_tns_loss_within_rounding_of_the_negative_endpoints_keeps_the_batch(tmp_path, monkeypatch, loss):
-    # t alone loses the whole amount, more than 0.001 ps but within 0.001 ps for each of the six
+@pytest.mark.parametrize("loss", [0.0004, 0.0008])
+def test_tns_loss_within_rounding_keeps_the_batch(tmp_path, monkeypatch, loss):
+    # t alone loses the whole amount, within the rounding
     result = run_pass(tmp_path, monkeypatch, offsets=[loss_while(NEGATIVE, loss, edited(SIDE_OF_NEGATIVE))])
     assert_kept(result, SIDE_OF_NEGATIVE, INV_R)
     assert result.trims("round1") == [], result.log
@@ -257,10 +256,10 @@ def test_tns_loss_within_rounding_of_the_negative_endpoints_keeps_the_batch(tmp_
     assert result.wns("final") == pytest.approx(result.wns("start"), abs=1e-6)
 
 
-@pytest.mark.parametrize("loss", [0.007, 0.009])
-def test_tns_loss_beyond_rounding_of_the_negative_endpoints_is_trimmed(tmp_path, monkeypatch, loss):
-    # More than 0.006 ps, though within 0.001 ps for each of the eighteen endpoints
-    assert loss < 0.001 * len(rounding_block().endpoints())
+@pytest.mark.parametrize("loss", [0.002, 0.005])
+def test_tns_loss_beyond_rounding_is_trimmed(tmp_path, monkeypatch, loss):
+    # Beyond the rounding, though within 0.001 ps for each of the six endpoints below zero
+    assert loss < 0.001 * NEGATIVE_ENDPOINTS
     result = run_pass(tmp_path, monkeypatch, offsets=[loss_while(NEGATIVE, loss, edited(SIDE_OF_NEGATIVE))])
     assert_trimmed(result, SIDE_OF_NEGATIVE, INV_SL, "round1")
     assert result.rows[SIDE_OF_NEGATIVE]["action"] == "none"
