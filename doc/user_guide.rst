@@ -316,11 +316,11 @@ Then run the pass:
 
    python3 -m strathspey recover my_block.toml --out eco1
 
-On the tiny block this took 6 minutes 20 s and ended with
+On the tiny block this took 2 minutes 15 s (code of the commit that added this line) and ended with
 
 .. code-block:: text
 
-   strathspey: pass written to eco1: standard-cell leakage 5018.1 nW -> 3612.2 nW (-28.0%), with macros 5018.1 nW -> 3612.2 nW
+   strathspey: pass written to eco1: standard-cell leakage 5018.1 nW -> 3867.1 nW (-22.9%), with macros 5018.1 nW -> 3867.1 nW
 
 ``recover`` empties ``eco1`` before writing to it, and refuses a folder that holds the configuration or any file
 that it names. A pass takes its time (about 3 hours on the full-size test core, see the limits below), so follow it
@@ -422,15 +422,15 @@ slack, tightest first:
    awk -F'\t' 'NR > 1 {n[$4 " " $5]++} END {for (k in n) print n[k], k}' eco1/report.tsv | sort -rn
    awk -F'\t' '$5 == "no_slack" && $7 != "-" {print $7, $6, $1}' eco1/report.tsv | sort -n | head
 
-On the tiny block the first gives 154 ``flavor_up``, 5 ``flavor_up+downsize`` and, among the cells left alone, 1,508
-``excluded_class`` (fill, decaps and 53 tie cells), 446 ``no_smaller_member``, 376 ``no_slack``, 122 ``dont_touch``,
-36 ``port_buffer``, 36 ``hold_margin``, 5 ``clock_network`` and 1 ``max_fanout``.
+On the tiny block the first gives 133 ``flavor_up``, 1 ``flavor_up+downsize``, 1 ``remove`` and, among the cells
+left alone, 1,508 ``excluded_class`` (fill, decaps and 53 tie cells), 446 ``no_smaller_member``, 397 ``no_slack``,
+122 ``dont_touch``, 39 ``hold_margin``, 36 ``port_buffer``, 5 ``clock_network`` and 1 ``max_fanout``.
 
 Note that ``slack_ps`` is the least slack above floor at the cell's own outputs, in the scene given. A flavor step
 also changes the cell's input capacitance, and so the delay of its driver and of every path through the driver's
 other loads, so a cell can be refused for a path that it is not on. A cell whose move was still waiting when the
 decision rounds ran out is reported ``no_slack`` as well. If ``pass.log`` shows the last decision rounds still
-admitting moves (``round15: 6 moves admitted``), raise ``limits.rounds``. On the tiny block, 40 rounds instead of 15
+admitting moves (``round15: 8 moves admitted``), raise ``limits.rounds``. On the tiny block at commit e6c3753, 40 rounds instead of 15
 ran until round 38 admitted nothing. Five cells that the 15-round pass had reported ``no_slack`` at 146 to 218 ps
 above floor took a flavor step, and one cell gave its step up, which saved 15.9 nW more (-28.3% in place of
 -28.0%) in 45 s more.
