@@ -255,8 +255,10 @@ and the specification. A row stays open until the test or run that covers it exi
        (``runs/cpu_core_small/pass_profile.md``), and run full-s6 put 30.5 of its 43.4 minutes of decision rounds
        there (21.1 dumping, 9.4 parsing). The reader is now 29% faster and the dump 5%, each checked byte for byte
        on full-size files (``runs/cpu_core/timing_exchange.md``, ``test_timing_reader.py``).
-     - open: the decision rounds stay over their budget until the exchange sends only the pins that a change can
-       reach, which is not built; a fallback still starts its decision rounds again
+     - Run full-s7 (``runs/cpu_core/release.md``) spent about 35 minutes outside the router and extractor, with
+       decision rounds of 17.4 minutes, on a machine less loaded than run full-s6's; its final flavor round took 7.2
+       minutes against 3, and it did not fall back. The fallback's own time and the exchange of only the pins a
+       change can reach stay open
    * - S15
      - The full configuration reads the null-edit spread of run full-s4, measured on that pass's 720 nets. A later
        pass routes other nets, and its bars are judged against its own null edit, whose spread can be smaller
@@ -283,8 +285,9 @@ and the specification. A row stays open until the test or run that covers it exi
        register input still fell 0.08 ps short at func_FF, so it went to a second round, fell short again and fell
        back. The judge found round 2's routed database meeting all four bars against the pass's own null edit
        (func/FF 0.02 ps inside the spread), so ``spread_timer`` alone decided it, and it is now rounded up to a
-       hundredth of a ps
-       (``runs/cpu_core/full_pass_s6.md``) (open until a full-size pass keeps its edits under the judge)
+       hundredth of a ps (``runs/cpu_core/full_pass_s6.md``). Run full-s7 kept its routed edits after one own
+       null edit (func_FF lost 0.50 ps against a spread of 0.70 ps), the judge's own ``reroute --from`` null edit
+       equalled the pass's byte for byte, and compare found all four bars met (``runs/cpu_core/release.md``)
    * - S16
      - No record counted the hold cells a pass considered, removed or kept, and the specification did not say how
        a hold cell is recognized without a block's names.
@@ -296,7 +299,8 @@ and the specification. A row stays open until the test or run that covers it exi
      - ``test_hold_cells.py``, ``test_spec_hold_cells.py`` (its three expected failures for the credit now pass)
        and ``test_hold_credit.py`` (the admitting case fails on the previous estimate); the tiny counts are
        unchanged (32 considered, none removed), since its hold cells mostly drive one load. Full-size counts and
-       FF hold after routing: ``runs/cpu_core/full_pass_s6.md``
+       FF hold after routing: run full-s7 considered 19, removed none and kept 19 for ``hold_margin``, with FF
+       hold WNS +14.04 ps after routing (``runs/cpu_core/release.md``). No full-size hold cell was removed
    * - S17
      - A full-size pass's process tree peaked at 37.7 GB (router 14.4 GB beside six resident workers and the
        controller), and run full-s3 was stopped by the kernel. The judge or CI cannot share the machine.
@@ -305,14 +309,16 @@ and the specification. A row stays open until the test or run that covers it exi
        since they are started again on the routed database anyway. Run full-s6 still peaked at 28.8 GB at the end
        of its null edit, because the routing session kept 12 GB while its checker and extraction ran in a child
        process beside it. The checker and extraction now run after the routing session has exited.
-     - run full-s6 (``runs/cpu_core/full_pass_s6.md``) for the first part; the second part passed the unit tests
-       on the tiny fixture, and its full-size peak is not measured (open)
+     - run full-s6 (``runs/cpu_core/full_pass_s6.md``) for the first part; run full-s7 peaked at 18.95 GB during
+       its own null edit (router 13.6 GB, controller 5.3 GB), inside the 24 GB (``runs/cpu_core/release.md``)
    * - S18
      - DRC and LVS were never run on a full-size pass output, although no new DRC violation is allowed wherever
        the tool changes the design.
      - high
      - The judge's decks on the release output, compared with the baseline's.
-     - open
+     - Run full-s7: DRC (36 of 169 windows, and three more draws of 36 on the output) and LVS passed on the start
+       and on the output, with no marker in a judged rule (``runs/cpu_core/release.md``). Windows outside the
+       draws were not checked
    * - S19
      - Determinism was shown only on the reduced core.
      - medium

@@ -72,6 +72,27 @@ counted in CI's closing line. Any other failing step fails CI. Each listed step 
 Figures below come from the runs recorded in `runs/`, made at the commits they name. This README was last
 brought up to date at the commit that contains it.
 
+### Release 1.0
+
+Release 1.0 is commit 9a65136 (version 1.0 in `pyproject.toml`). Its own chain from a clean clone (run
+release-1.0) had not finished when this README was written. Run full-s7, the same chain at
+commit 9e01ce5 (the code before the workload activity and the scene rounding), took 2 hours 12 minutes from a
+clean clone: the flow 48 minutes, the pass 62 minutes, and the judge on the start, the output and the null edit.
+Its pass kept its routed edits (5,892 flavor steps, 432 downsizes, 124 buffer removals) after one routing round
+and one own null edit, and the judge passed all 21 timing, layout, logic and deck checks on the output.
+`strathspey compare` against the start and the judge's own null edit of the pass's 698 nets (whose DEF equals the
+pass's byte for byte) finds all four bars met:
+
+| bar | start | output | result |
+|---|---|---|---|
+| standard-cell leakage at TT | 89,002.8 nW | 47,198.6 nW (-47.0%, at most -10% asked) | met |
+| setup WNS and TNS, every mode and corner | func/SS 110.68 ps | 110.54 ps (null-edit spread 1.50 ps) | met, closest func/FF: 706.35 against 706.15 allowed |
+| hold, slew and capacitance violations | none | none | met |
+| standard-cell area | 5,530.9 um² | 5,495.1 um² | met |
+
+The pass spent about 35 minutes outside the router and extractor against the specification's 40, and its process
+tree peaked at 18.95 GB against 24 GB. A second full-size pass at commit 9e01ce5, for determinism, had not finished either. The record is `runs/cpu_core/release.md`.
+
 ### Met
 
 - The full-size cpu_core baseline is frozen (`runs/cpu_core/baseline.md`, run s10, sources of commit 47ddee1).
@@ -119,17 +140,16 @@ brought up to date at the commit that contains it.
 - The testbench runs all ten runs in three configurations (full, the 32-bit datapath with the multiplier, and the
   reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core), and each new check was
   seen to fail on a broken copy (commit 6115e01).
-- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 9399ea7 (the reduced start
-  copied from the rehearsal before, whose flow stamps were current) passed every step in 85 minutes
-  (`runs/ci/rehearsal.md`). Both passes kept their routed edits after two own null edits each (11 downsizes, 32
-  flavor steps with a downsize, 22 removals), gave the same change list and report byte for byte, the judge's
-  `reroute --from` null edit equalled the pass's own byte for byte, and compare found all four bars met:
-  standard-cell leakage at TT from 16,695.4 to 11,232.9 nW (-32.7%), area from 1,378.35 to 1,375.13 um². The
-  coverage check, listed before as a known miss, passed and is no longer listed.
-- Unit tests: 841 pass on five workers in about six minutes on a loaded machine (commit 9399ea7), among them the
-  tests named in `doc/design_review.rst`; no test is marked as an expected failure.
+- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 82adf69, from an empty
+  build folder on a replaced machine, passed every step in 50 minutes (`runs/ci/rehearsal.md`). Both passes kept
+  their routed edits after two own null edits each (7 downsizes, 32 flavor steps with a downsize, 22 removals),
+  gave the same change list and report byte for byte, and compare found all four bars met with standard-cell
+  leakage at TT from 16,695.4 to 11,065.8 nW (-33.7%) and area from 1,378.35 to 1,375.19 um².
+- Unit tests: 919 pass on four workers in about seven minutes on a loaded machine (commit 9a65136), among them the
+  tiny pass of the user guide end to end and the tests named in `doc/design_review.rst`; no test is marked as an
+  expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
-  the faulty copy and passes on a clean one, in 185 s in that rehearsal. A missed fault, a crash and a time-out were each seen
+  the faulty copy and passes on a clean one, in 100 s in the rehearsal at 82adf69. A missed fault, a crash and a time-out were each seen
   to fail the run.
 - Hold cells are recognized from timing alone and counted in `summary.json` and `report.tsv` (specification, Hold
   cells; `test_hold_cells.py`, `test_spec_hold_cells.py`). A removal's hold estimate credits the driver's slower
@@ -146,6 +166,13 @@ brought up to date at the commit that contains it.
   (`runs/cpu_core_small/route_attempts.md`), the workers quit while the router runs, and the router's checker and
   extraction run after the routing session has exited. The timing reader is 29% faster and the dump 5%, both
   byte for byte (`runs/cpu_core/timing_exchange.md`).
+- Workload activity: given the judge's pin duties as `power.activity`, the tool's standard-cell leakage of the
+  reduced start equals the judge's to 0.0001 nW (16,695.4 nW, against 7.5% high without;
+  `runs/cpu_core_small/activity_leakage.md`, `test_spec_activity.py`). A removed buffer's loads take its input
+  net's duty, and the change list records the file's SHA-256.
+- The tiny pass of the user guide finishes again (2 minutes 15 s, -22.9%): a batch taken back in full had left
+  the worst endpoint 0.0001 ps under its start, and a scene is now held to a rounding of 0.001 ps
+  (`test_spec_scene_rounding.py`, 22 cases by a second author from the specification).
 - The cause of the tool's leakage figure reading high is measured: the judge weights each Liberty state by its
   workload's pin duties. The tool now weights clock pins at duty 0.5 and reads 9.3% above the judge on the
   baseline, against 12.4% before (`runs/cpu_core/leakage_figure.md`).
@@ -156,7 +183,7 @@ brought up to date at the commit that contains it.
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds now, nor on its pass outputs. They passed on the output of the earlier reduced pass6 (`runs/cpu_core/decks.md`). The ASAP7 DRC samples 36 windows and LVS extracts no devices |
-| baseline, DRC and LVS | DRC (36 of 169 windows) and LVS passed on the baseline (`runs/cpu_core/decks.md`); other windows were not drawn, and DRC and LVS were not run on the full-size pass output, its routed databases or its null edit |
+| DRC coverage | the ASAP7 DRC deck runs on 36 of the die's 169 windows of 10 um. It passed on the baseline (`runs/cpu_core/decks.md`) and, in run full-s7, on the start and on the output with three more draws of 36 windows on the output (`runs/cpu_core/release.md`); how many distinct windows the draws covered was not counted, and the rest were not checked. The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device |
 | tool leakage sum | without a workload the tool's Liberty sum at TT reads 9.3% above the judge's leakage on the baseline (97.3 against 89.0 uW) and 7.5% above it on the reduced start, since the judge weights Liberty states by its workload's pin duties. Given those duties as `power.activity`, the tool's standard-cell leakage of the reduced start equals the judge's (16,695.4 nW, every cell within 4e-6 nW, judge run cpu_core_small-start, `runs/cpu_core_small/activity_leakage.md`). The judge's own duty file must first be turned into `set_power_activity` lines, and neither a full-size survey nor a pass has run with the duties. Without them the two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
 | report slack for WNS0 < 0 | `slack_ps` shows the raw slack, not the slack above floor, when a scene starts with negative WNS |
 | merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch now keeps the pins of a merged net that is not yet routed 10% under their slew and capacitance limits (`margins.merged_limit`, commit 2401dd2), and the post-route check reverts the geometric edits on a net over its limit (commit 9028613). The margin is sized from that one net, not measured over many |
@@ -170,13 +197,12 @@ brought up to date at the commit that contains it.
 | determinism at full size | two passes give the same change list and report on the reduced core in every CI run, but no two full-size passes have been compared (review row S19) |
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
-| full-size routed result | no full-size pass has yet kept its routed edits under the judge. Run full-s6 (code of commit cc394bd, `runs/cpu_core/full_pass_s6.md`) made its own null edit after routing round 1 and found the multiplier register input that decided runs full-s3 and full-s4 within the allowance at func_SS and func_TT, but its func_FF WNS fell 0.40 ps against an allowance of 0.32 ps (the null edit moved that scene 0.42 ps, less `spread_timer`). A second round and null edit gave the same loss, and the pass fell back. The judge passed round 2's routed database and compare found all four bars met against the judge's timing of the pass's own null edit (leakage -45.8%, area 5,495.1 um², func/FF 0.02 ps inside its spread), so `spread_timer` alone decided the fallback. The judge's own `reroute --from` null edit and the decks were not run at full size |
-| `spread_timer` | 0.1 ps, the measured 0.0005 ps rounded up to a tenth, from one null edit of one block (`runs/cpu_core/spread_timer.md`). In run full-s6 it decided round 1, which bar 2 against the same null edit would have passed with 0.02 ps to spare |
-| own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 38 minutes at full size. A pass with two such rounds therefore routes the block four times |
-| pass time budget | the specification's Time budget gives 40 minutes outside the router; run full-s6's decision rounds alone took 43.3 minutes, 30.5 of them in full timing dumps and their parsing after every change (review row S14). An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again |
-| routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change: at full size round 2 of run full-s6 took 33 minutes for 2 destroyed wires, against the specification's 25. Three attempts are recorded (review row S21): held wires (not adopted), the stepped router that drops the second whole-die iteration (adopted, 11% on a large reduced round and 38% on a small one, not yet measured at full size), and a costlier first iteration or the clock roots' rule set aside (not adopted) |
-| pass memory | run full-s6 peaked at 28.8 GB, at the end of its null edit, where the routing session kept 12 GB while its checker and extraction ran beside it. The checker and extraction now run after the routing session has exited (commit 9399ea7); the full-size peak with that change is not measured, and six workers with the controller take about 20 GB |
+| `spread_timer` | 0.01 ps, the measured 0.0005 ps rounded up to a hundredth, from two null edits of one block (`runs/cpu_core/spread_timer.md`). A design whose worst endpoint sits where the workers' and the judge's timers differ could need more |
+| own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 14 minutes at full size in run full-s7 and 38 in run full-s6 on a busier machine |
+| pass time budget | run full-s7 spent about 35 minutes outside the router, inside the specification's 40, but its final flavor round took 7.2 minutes against 3, each of its rounds making a full timing dump, and its decision rounds 17.4 against 20 only on a lightly loaded machine (run full-s6 took 43.3 on a loaded one). An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again, so a pass that falls back would miss the budget (review row S14) |
+| routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change. With the stepped router, run full-s7's one routing round took 14.1 minutes with checker and extraction, inside the specification's 25, but run full-s6's second round took 33 minutes for 2 destroyed wires on a busier machine before the stepped router. Three attempts are recorded (review row S21) |
+| scene rounding | a scene's setup WNS and TNS are held to 0.001 ps (specification, Decision engine), set from one 0.0001 ps residue on the tiny block and not measured at full size (review rows S22 to S25). A scene with no allowance can therefore end up to 0.001 ps under its start, while bar 2 has no tolerance; the judge prints slack to 0.001 ps |
+| workload activity | `power.activity` reads SAIF and `set_power_activity` files, not the judge's own `activity.tcl`, which must first be turned into `set_power_activity` lines (`runs/cpu_core_small/activity_leakage.md`). A cell whose state pins the file covers only in part keeps its mean figure, so a sparse file biases the ranking toward the cells it misses; nothing checks that the file is the block's workload (a testbench scope above the block matches nothing); SAIF `TB`, `IK` and `COND` records are refused, and names that collide once escapes are dropped have no rule (review rows S28, S30, S31). No pass has run with duties |
 | first timing dump after an apply | a second dump with no edit in between differs in 54 pin lines by about 0.01 ps (required times on one leaf clock buffer and some bus-interface flops and output buffers); the controller reads the first. Not traced (`runs/cpu_core/timing_exchange.md`) |
-| hold cells | a removal's hold estimate now credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there; the full-size counts are in `runs/cpu_core/full_pass_s6.md` |
-| CI time | 85 minutes in the rehearsal at commit 9399ea7 on a machine shared with a full-size pass (load 12 to 20), of which each pass took about 69 minutes: two routing rounds and two own null edits, each a whole-die detailed route. The time-outs of the longest chain add up to 169 minutes |
-| release 1.0 | `make cpu_core-release` has not run from a clean checkout with the present code. With the baseline flow (about 110 minutes), a pass of about three and a half hours as in run full-s6, and the judge with its decks on three databases, it would not fit the five hours that a working session allows. DRC and LVS have not run on a full-size pass output, and two full-size passes at one commit have not been compared |
+| hold cells | no full-size hold cell has been removed: run full-s7 considered 19 and kept all 19 for `hold_margin` (FF hold WNS +14.04 ps after routing). A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
+| CI time | 50 minutes in the rehearsal at commit 82adf69 on a machine shared with a full-size pass, of which each reduced pass took about 27 minutes: two routing rounds and two own null edits, each a whole-die detailed route, so CI misses its aim of 20 minutes. The time-outs of the longest chain add up to 169 minutes |

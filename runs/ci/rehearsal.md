@@ -139,3 +139,28 @@ removals, the two change lists and reports were equal, the judge's null edit equ
 (-32.7%) and area from 1,378.35 to 1,375.13 um². The coverage check passed, so it is no longer a known miss. The
 passes took 69 minutes each on a machine shared with the full-size pass (load 12 to 20), so the pass time-out is
 now 85 minutes.
+
+## Rehearsals at commits 9e01ce5 and 82adf69 (a replaced machine)
+
+The machine was replaced before these runs, so each rehearsal started from an empty build folder. `.ci/run` ran
+with CI=true and an empty HOME in a fresh clone, with the default settings, beside a full-size release chain.
+
+| step | 9e01ce5 (s) | 82adf69 (s) |
+|---|---|---|
+| tiny | 112 | 121 |
+| unit | 187 | 215 |
+| flow | 924 | 1,022 |
+| judge-start | 143 | 147 |
+| pass1, pass2 (side by side) | 2,031, 2,034 | 1,638, 1,656 |
+| judge | 130 | 115 |
+| null, judge-null | 238, 82 | 229, 98 |
+| faults | 98 | 100 |
+| all, with the other steps | 3,280 | 2,989 |
+
+Every step passed in both. At 82adf69 each pass made its own null edit after routing round 1 (81 nets, widest
+allowance 1.05 ps at bus_SS), reverted one geometric edit for the icache tag SRAM's address pin, passed round 2
+with its second null edit (84 nets), and kept 7 downsizes, 32 flavor steps with a downsize and 22 removals. The two
+change lists and reports were equal, and the bars were met with standard-cell leakage at TT from 16,695.4 to
+11,065.8 nW (-33.7%; -32.7% at 9e01ce5, before the scene rounding) and area from 1,378.35 to 1,375.19 um². The
+passes counted 10 hold cells and removed none (3 kept for `hold_margin`, 7 for `no_slack`). Later commits up to
+9a65136 changed tests, documents and the version only; their unit tests (919) passed on four workers in 397 s.
