@@ -323,7 +323,8 @@ and the specification. A row stays open until the test or run that covers it exi
      - Determinism was shown only on the reduced core.
      - medium
      - Two full-size passes on one input at one commit must give byte-identical change lists and reports.
-     - open
+     - Runs full-s7 and full-s7-repeat at commit 9e01ce5: change list, report, netlist and DEF equal byte for byte
+       (``runs/cpu_core/release.md``)
    * - S20
      - The tool's leakage sum read 12.4% above the judge's on the baseline, and decisions rank moves by the tool's
        figure.

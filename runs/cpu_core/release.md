@@ -117,7 +117,11 @@ minutes), the judge on the null edit (5 minutes) and the bars.
 
 ## Determinism
 
-Run full-s7-repeat had not finished when this record was written.
+Run full-s7-repeat ran the pass again at commit 9e01ce5 on the same start, in a clone of its own that read the
+start's database and parasitics, while the judge ran on full-s7's output and null edit. It took 64 minutes and
+peaked at 18.44 GB. Its `changes.tcl`, `report.tsv`, `final.v`, `final.def` and `pass.log` are equal to run
+full-s7's byte for byte (`cmp`), and so are the edit file of every decision round and trim and routing round 1's
+DEF and net list, so the router gave the same wires for the same edits.
 
 ## Not run or not checked
 
