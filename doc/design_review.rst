@@ -336,8 +336,9 @@ and the specification. A row stays open until the test or run that covers it exi
      - ``test_leakage_states.py`` (pass); ``runs/cpu_core/leakage_figure.md``. With the judge's workload duties as
        ``power.activity`` (specification, Workload activity) the tool's standard-cell leakage of the reduced start
        equals the judge's to 0.0001 nW, against 7.5% high without (``runs/cpu_core_small/activity_leakage.md``,
-       ``test_spec_activity.py``, 39 cases by a second author from the specification). No pass has run with the
-       duties, and the full-size core was not measured (open at full size)
+       ``test_spec_activity.py``, 39 cases by a second author from the specification), and on the full-size start
+       to the printed digit (89,002.8 nW, ``runs/cpu_core/activity_leakage.md``). No pass has run with the duties
+       (open for a pass)
    * - S21
      - Routing rounds took 36 and 31 minutes at full size (the second for 6 destroyed nets) against 25, and a
        reduced round 15 minutes, because the detailed router works over the whole die in its first iterations.

@@ -185,7 +185,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds now, nor on its pass outputs. They passed on the output of the earlier reduced pass6 (`runs/cpu_core/decks.md`). The ASAP7 DRC samples 36 windows and LVS extracts no devices |
 | DRC coverage | the ASAP7 DRC deck runs on 36 of the die's 169 windows of 10 um. It passed on the baseline (`runs/cpu_core/decks.md`) and, in run full-s7, on the start and on the output with three more draws of 36 windows on the output (`runs/cpu_core/release.md`); how many distinct windows the draws covered was not counted, and the rest were not checked. The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device |
-| tool leakage sum | without a workload the tool's Liberty sum at TT reads 9.3% above the judge's leakage on the baseline (97.3 against 89.0 uW) and 7.5% above it on the reduced start, since the judge weights Liberty states by its workload's pin duties. Given those duties as `power.activity`, the tool's standard-cell leakage of the reduced start equals the judge's (16,695.4 nW, every cell within 4e-6 nW, judge run cpu_core_small-start, `runs/cpu_core_small/activity_leakage.md`). The judge's own duty file must first be turned into `set_power_activity` lines, and neither a full-size survey nor a pass has run with the duties. Without them the two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
+| tool leakage sum | without a workload the tool's Liberty sum at TT reads 9.3% above the judge's leakage on the baseline (97.3 against 89.0 uW) and 7.5% above it on the reduced start, since the judge weights Liberty states by its workload's pin duties. Given those duties as `power.activity`, the tool's figure equals the judge's on both starts (`runs/cpu_core/activity_leakage.md`, `runs/cpu_core_small/activity_leakage.md`), but no pass has run with the duties and the full configuration does not name them. Without them the two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
 | report slack for WNS0 < 0 | `slack_ps` shows the raw slack, not the slack above floor, when a scene starts with negative WNS |
 | merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch now keeps the pins of a merged net that is not yet routed 10% under their slew and capacitance limits (`margins.merged_limit`, commit 2401dd2), and the post-route check reverts the geometric edits on a net over its limit (commit 9028613). The margin is sized from that one net, not measured over many |
 | flow log noise | both flow configurations print `expr: syntax error` several hundred times where make evaluates the setup margin with an empty period; the repair steps read the right margin (214 ps), but the cause was not traced |
