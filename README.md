@@ -37,8 +37,10 @@ The commands run from the repository's root, or from any folder with `PYTHONPATH
 `tests/cases/cpu_core/strathspey_full.toml` and `strathspey_small.toml` configure the two CPU core starts.
 
 Full-size results are rebuilt from a clean checkout with `make cpu_core-release`: the baseline flow
-(`make cpu_core-full`, about two hours on 8 cores), its parasitics, the judge on it, the survey, a pass, the
-null-edit reroute, the judge on both and the four bars. Each step is also a target of its own (`mk/cpu_core.mk`).
+(`make cpu_core-full`, 48 minutes on 8 cores in run full-s7), its parasitics, the judge on it, the survey, a pass,
+the null-edit reroute, the judge on both and the four bars, 2 hours 12 minutes in all on this machine
+(`runs/cpu_core/release.md`). Each step is also a target of its own (`mk/cpu_core.mk`), and
+`build/cpu_core/release_times.log` gives each step's start.
 
 ## Testing
 
