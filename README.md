@@ -76,10 +76,10 @@ brought up to date at the commit that contains it.
 
 ### Release 1.0
 
-Release 1.0 is commit 9a65136 (version 1.0 in `pyproject.toml`). Its own chain from a clean clone (run
-release-1.0) had not finished when this README was written. Run full-s7, the same chain at
-commit 9e01ce5 (the code before the workload activity and the scene rounding), took 2 hours 12 minutes from a
-clean clone: the flow 48 minutes, the pass 62 minutes, and the judge on the start, the output and the null edit.
+Release 1.0 is commit 9a65136 (version 1.0 in `pyproject.toml`). `make cpu_core-release` ran at that commit from
+a clean clone and an empty build folder in 2 hours 17 minutes (run release-1.0): the flow 50 minutes, the pass 66
+minutes, and the judge on the start, the output and the null edit. Run full-s7, the same chain at commit 9e01ce5
+(before the workload activity and the scene rounding), gave the same report, netlist and DEF byte for byte.
 Its pass kept its routed edits (5,892 flavor steps, 432 downsizes, 124 buffer removals) after one routing round
 and one own null edit, and the judge passed all 21 timing, layout, logic and deck checks on the output.
 `strathspey compare` against the start and the judge's own null edit of the pass's 698 nets (whose DEF equals the
@@ -92,7 +92,7 @@ pass's byte for byte) finds all four bars met:
 | hold, slew and capacitance violations | none | none | met |
 | standard-cell area | 5,530.9 um² | 5,495.1 um² | met |
 
-The pass spent about 35 minutes outside the router and extractor against the specification's 40, and its process
+The pass spent 33 to 36 minutes outside the router and extractor against the specification's 40, and its process
 tree peaked at 18.95 GB against 24 GB. A second full-size pass at commit 9e01ce5 (run full-s7-repeat) gave the same change list,
 report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 

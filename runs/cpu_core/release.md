@@ -12,14 +12,23 @@ this 15-core, 47 GB machine:
 
 Run full-s7's flow was started from a clone at commit ac90cfc, and the clone was moved to 9e01ce5 before the pass.
 The flow's inputs (RTL, constraints, flow scripts and the judge's configuration) are the same in both commits.
-Run release-1.0 had not finished when this record was written.
+Run release-1.0 took 2 hours 17 minutes (flow 50 minutes, pass 66 minutes, then the judges and the bars) beside
+nothing but a survey, and gave the same result as run full-s7. Its decision rounds' edits, routing round 1's
+edits, `report.tsv`, `final.v` and `final.def` are equal to run full-s7's byte for byte, and its change list
+differs only in the start database's SHA-256 in the `eco_begin` line (see Baseline). The judge passed all 21 checks
+on its start, output and null edit, the null edit's DEF equalled the pass's own, and compare found the four bars met
+with the figures below to the last digit. So the scene rounding and the workload activity that came after commit
+9e01ce5 changed nothing on this block. The figures below are run full-s7's and hold for both.
 
 ## Baseline
 
 The flow rebuilt the baseline in 48 minutes on 8 cores (synthesis 96 s, floorplan 85 s, placement 285 s, clock tree
-113 s, bus step 39 s, routing 2,135 s, finish 138 s, GDS 5 s). The final netlist and the synthesized netlist's
-content are those of run s10 (`6_final.v` SHA-256 d94c6e96...). `1_2_yosys.v` and `6_final.odb` differ in their
-bytes, since the clone's build folder is a plain folder and the `src` attributes carry relative paths. The judge
+113 s, bus step 39 s, routing 2,135 s, finish 138 s, GDS 5 s). The final netlist is run s10's (`6_final.v` SHA-256
+d94c6e96...). `1_2_yosys.v` differs from run s10's (40219e15... against e3aaa0ad...), since its `src` attributes
+carry paths relative to a build folder that is now a plain folder in the clone. The two release chains wrote the
+same `6_final.def` (59d74b3e...), but their databases differ in their bytes from the route stage on: run
+release-1.0's `6_final.odb` equals run s10's (55d9bdbe...), and run full-s7's does not (17fd87a2...). The cause was
+not traced, and the judge's figures are the same for both. The judge
 on the start (run cpu_core-start of full-s7, signoff 1.6d, timing, layout, logic and decks) passed all 21 checks it
 ran, with the figures of run s10: setup WNS +110.68 ps at func/SS, FF hold WNS +16.64 ps, standard-cell leakage
 89,002.8 nW at TT and 5,530.9 um2.
@@ -87,19 +96,19 @@ cells' pins and extracts no device.
 
 ## Step times and memory
 
-The pass took 62 minutes. Against the specification's time budget:
+The pass took 62 minutes in run full-s7 and 66 in run release-1.0. Against the specification's time budget:
 
-| step | budget (min) | full-s7 (min) |
-|---|---|---|
-| check | 3 | 1.6 |
-| load | 3 | 2.0 |
-| decision rounds | 20 | 17.4 |
-| routing round 1 (router, checker, extraction) | 25 | 14.1 |
-| post-route check | 4 | 1.9 |
-| own null edit (router, extraction, two worker loads) | 4 outside the router | 14.4 |
-| final flavor round | 3 | 7.2 |
-| verify | 3 | 2.9 |
-| fallback | 0 | none |
+| step | budget (min) | full-s7 (min) | release-1.0 (min) |
+|---|---|---|---|
+| check | 3 | 1.6 | 1.6 |
+| load | 3 | 2.0 | 1.5 |
+| decision rounds | 20 | 17.4 | 19.0 |
+| routing round 1 (router, checker, extraction) | 25 | 14.1 | 14.8 |
+| post-route check | 4 | 1.9 | 2.2 |
+| own null edit (router, extraction, two worker loads) | 4 outside the router | 14.4 | 15.8 |
+| final flavor round | 3 | 7.2 | 8.1 |
+| verify | 3 | 2.9 | 3.3 |
+| fallback | 0 | none | none |
 
 Outside the router and the extractor the pass spent about 35 minutes, against the budget's 40; the own null edit's
 time was not split between the router and the workers. In the decision rounds the workers spent 9.1 minutes
@@ -107,9 +116,9 @@ writing timing dumps and the controller 2.8 minutes reading them, 2.9 minutes pl
 The final flavor round is over its budget of 3 minutes, since each of its 15 rounds makes a full dump. The
 machine carried a CI rehearsal and unit runs beside the pass for most of its length.
 
-The pass's process tree peaked at 18.95 GB (`ps` every 10 s), during its own null edit, with the router at 13.6 GB
-and the controller at 5.3 GB, against the limit of 24 GB. The release chain as a whole peaked at 25.0 GB while the
-judge ran on the start beside the pass's check.
+The pass's process tree peaked at 18.95 GB in run full-s7 and 18.32 GB in run release-1.0 (`ps` every 10 s),
+during its own null edit, with the router at 13.6 GB and the controller at 5.3 GB, against the limit of 24 GB. The
+release chain as a whole peaked at 25.0 GB and 23.96 GB, while the judge ran beside the pass.
 
 The whole chain of run full-s7 took 2 hours 12 minutes: the flow 48 minutes, then the judge on the start beside the
 pass (62 minutes for the pass), the survey, the null edit (15 minutes) and the judge on the output together (17
@@ -129,7 +138,10 @@ DEF and net list, so the router gave the same wires for the same edits.
 - The judge's power check used its own workload; the pass had no workload activity (`power.activity`), so its
   leakage figure reads 11% above the judge's on the output.
 - How many distinct DRC windows the four draws covered was not counted.
-- CI rehearsals ran beside the chains, so their times are those of a shared machine.
+- CI rehearsals ran beside run full-s7, so its times are those of a shared machine.
+- The judge's `rtl` check (RTL against the synthesized netlist) notes that 3 of 14,516 compare points rest on
+  20,000 random cycles rather than a proof, on the start as on the output, since the pass does not change that
+  netlist. The pass's output was proved equal to the synthesized netlist in full by the `equiv` check.
 
 ![output placement](release_output_placement.png)
 
