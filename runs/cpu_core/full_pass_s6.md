@@ -7,7 +7,7 @@ The pass ran on the frozen baseline with the code of commit cc394bd and `tests/c
 
 Against run full-s4 it has the own null edit, scene WNS and TNS held without tolerance after every batch, the hold
 credit for a removed buffer's driver, and workers that quit before each routing round and null edit. It shared the
-machine with CI rehearsals, unit runs and other helpers' work for its whole length (load 12 to 20 on 15 cores), so
+machine with CI rehearsals, unit runs and other work for its whole length (load 12 to 20 on 15 cores), so
 its times are longer than a pass alone would take. A first start of the same pass (run full-s5, code of commit
 1ae6896) was stopped in its decision rounds when the own null edit was ready; its start figures equalled run
 full-s4's.
