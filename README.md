@@ -148,7 +148,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   their routed edits after two own null edits each (7 downsizes, 32 flavor steps with a downsize, 22 removals),
   gave the same change list and report byte for byte, and compare found all four bars met with standard-cell
   leakage at TT from 16,695.4 to 11,065.8 nW (-33.7%) and area from 1,378.35 to 1,375.19 um².
-- Unit tests: 919 pass on four workers in about seven minutes on a loaded machine (commit 9a65136), among them the
+- Unit tests: 921 pass on six workers in about three minutes (commit a3cfbf1), among them the
   tiny pass of the user guide end to end and the tests named in `doc/design_review.rst`; no test is marked as an
   expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
