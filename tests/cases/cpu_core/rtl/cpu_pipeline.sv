@@ -375,7 +375,7 @@ module cpu_pipeline #(
                                || funct7 == 7'b0100000 && (funct3 == 3'b000 || funct3 == 3'b101)
                                || funct7 == FUNCT7_MUL && funct3 == 3'b000);
       end
-      OPC_MISC: dec_legal = 1'b1;
+      OPC_MISC: dec_legal = funct3 == 3'b000;
       OPC_SYSTEM: begin
         dec_legal  = d_instruction[31:21] == 11'd0 && d_instruction[19:7] == 13'd0;
         dec_system = 1'b1;
@@ -457,8 +457,9 @@ module cpu_pipeline #(
   assign halted     = !running;
   assign pc         = fetch_pc;
 
+  // A trap that waits in decode while a stop is pending never issued, so the core halts on it.
   always_comb begin
-    if (trap)
+    if (trap && !stop)
       resume_pc = dec_legal ? d_pc + 32'd4 : d_pc;
     else if (d_valid)
       resume_pc = d_pc;
