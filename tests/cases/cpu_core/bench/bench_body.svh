@@ -173,17 +173,32 @@ endtask
 
 // The model works on falling edges: outputs of the block are stable there, and what it
 // drives is taken on the next rising edge.
-// Resets change on falling edges too, so the port checks look at the edge after.
-logic bus_reset_seen = 1'b1;
-logic dbg_reset_seen = 1'b1;
-logic core_reset_seen = 1'b1;
+// A reset reaches its own domain's ports at the second rising edge of that domain's clock,
+// and the debug port on a core reset within three core and three debug cycles, as the
+// specification gives. The port checks count rising edges since each reset was asserted.
+int  bus_reset_edges = 0;
+int  dbg_reset_edges = 0;
+real core_reset_time = 0.0;
+
+always @(posedge clk_bus)
+  bus_reset_edges = rst_bus_n ? 0 : bus_reset_edges + 1;
+
+always @(posedge clk_dbg)
+  dbg_reset_edges = rst_dbg_n ? 0 : dbg_reset_edges + 1;
+
+always @(negedge rst_core_n)
+  core_reset_time = $realtime;
+
+function automatic bit core_reset_at_debug_port();
+  real core_period = clk_sel ? 2.0 * period_ns : period_ns;
+  return !rst_core_n && $realtime - core_reset_time > 3.0 * core_period + 3.0 * 4.0 * period_ns;
+endfunction
 
 always @(negedge clk_bus) begin
   logic ready;
 
-  if (bus_reset_seen && !rst_bus_n && bus_req_valid)
+  if (bus_reset_edges >= 2 && bus_req_valid)
     fail("bus request raised during bus reset");
-  bus_reset_seen = !rst_bus_n;
 
   ready = force_ready || (random_word() % 100) < ready_percent;
 
@@ -237,13 +252,16 @@ end
 int debug_accepted = 0;
 int debug_answered = 0;
 
+// A request counts as accepted at the rising edge that takes it.
+always @(posedge clk_dbg)
+  if (rst_dbg_n && dbg_req_valid && dbg_req_ready)
+    debug_accepted++;
+
 always @(negedge clk_dbg) begin
-  if (dbg_reset_seen && !rst_dbg_n && (dbg_req_ready || dbg_rsp_valid))
+  if (dbg_reset_edges >= 2 && (dbg_req_ready || dbg_rsp_valid))
     fail("debug port active during debug reset");
-  if (core_reset_seen && !rst_core_n && dbg_req_ready)
+  if (core_reset_at_debug_port() && dbg_req_ready)
     fail("debug port ready during core reset");
-  dbg_reset_seen  = !rst_dbg_n;
-  core_reset_seen = !rst_core_n;
   if (!rst_dbg_n) begin
     debug_accepted = 0;
     debug_answered = 0;
@@ -267,7 +285,6 @@ task automatic debug_send(input logic [2:0] op, input logic [31:0] addr, input l
     if (++wait_cycles > 20000)
       fail("debug request never taken");
   end
-  debug_accepted++;
   @(negedge clk_dbg);
   dbg_req_valid = 1'b0;
 endtask

@@ -1,14 +1,16 @@
 // Asynchronous FIFO with Gray-coded pointers and two-flop pointer synchronizers.
 // The entries are flops in the write domain, and the read side reads them through a
 // mux selected by its own pointer, so a word crosses only after its pointer has been
-// synchronized. Each side is reset on its own clock, and the owner resets both sides
-// together so that neither ever sees a half-cleared pointer.
+// synchronized. Each side has a clear and an up input from the crossing's reset
+// handshake, which stops a side's transfers before its clear and clears the far end
+// first, so that neither side ever sees a half-cleared pointer.
 module async_fifo #(
   parameter int WIDTH     = 8,
   parameter int ADDR_BITS = 2
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_up,
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
@@ -16,6 +18,7 @@ module async_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_up,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data
@@ -33,14 +36,12 @@ module async_fifo #(
       from_gray[bit_index] = ^(value >> bit_index);
   endfunction
 
-  logic                 read_up;
   logic [ADDR_BITS:0]   read_count;
   logic [ADDR_BITS:0]   read_gray;
   logic [ADDR_BITS:0]   write_gray_rsync;
   logic                 pop;
 
   // write side
-  logic                 write_up;
   logic [ADDR_BITS:0]   write_count;
   logic [ADDR_BITS:0]   write_gray;
   logic [ADDR_BITS:0]   read_gray_wsync;
@@ -64,15 +65,11 @@ module async_fifo #(
 
   always_ff @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n) begin
-      write_up    <= 1'b0;
       write_count <= '0;
       write_gray  <= '0;
-    end else begin
-      write_up <= 1'b1;
-      if (push) begin
-        write_count <= write_count + 1'b1;
-        write_gray  <= to_gray(write_count + 1'b1);
-      end
+    end else if (push) begin
+      write_count <= write_count + 1'b1;
+      write_gray  <= to_gray(write_count + 1'b1);
     end
 
   always_ff @(posedge write_clk)
@@ -94,15 +91,11 @@ module async_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n)
     if (!read_rst_n) begin
-      read_up    <= 1'b0;
       read_count <= '0;
       read_gray  <= '0;
-    end else begin
-      read_up <= 1'b1;
-      if (pop) begin
-        read_count <= read_count + 1'b1;
-        read_gray  <= to_gray(read_count + 1'b1);
-      end
+    end else if (pop) begin
+      read_count <= read_count + 1'b1;
+      read_gray  <= to_gray(read_count + 1'b1);
     end
 
   // Published entries hold still until the write side has seen them released. The

@@ -65,7 +65,7 @@ module bus_interface #(
       bus_req_wstrb <= fifo_wstrb;
     end
 
-  // A core or bus reset clears the keep flags at once, so stale beats never reach the FIFO.
+  // The link's clear drops the keep flags, so beats of a read from before the link went down never reach the FIFO.
   always_ff @(posedge clk or negedge link_rst_n)
     if (!link_rst_n)
       request_keep <= 1'b0;

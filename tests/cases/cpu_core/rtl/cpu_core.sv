@@ -2,8 +2,8 @@
 // mux takes from clk_core or clk_bus, the bus interface on clk_bus and the debug unit
 // on clk_dbg. Requests and line data cross between core and bus through two
 // asynchronous FIFOs, and debug requests cross by a four-phase handshake. Each domain
-// synchronizes its own reset, and each crossing is cleared on both sides when either
-// side's domain is reset.
+// takes its reset through a synchronizer on its own clock, and a reset handshake on each
+// crossing takes the link down and clears both ends whenever either domain is reset.
 module cpu_core #(
   parameter int XLEN       = 64,
   parameter int NREG       = 32,
@@ -54,10 +54,14 @@ module cpu_core #(
   logic core_rst_n;
   logic bus_rst_n;
   logic dbg_rst_n;
-  logic core_bus_rst_n;
-  logic bus_core_rst_n;
-  logic core_dbg_rst_n;
-  logic dbg_core_rst_n;
+  logic bus_link_up;
+  logic bus_link_clear_n;
+  logic bus_side_up;
+  logic bus_side_clear_n;
+  logic dbg_link_up;
+  logic dbg_link_clear_n;
+  logic dbg_side_up;
+  logic dbg_side_clear_n;
 
   clock_mux u_clock_mux (
     .clk_func (clk_core),
@@ -70,20 +74,27 @@ module cpu_core #(
   reset_sync u_bus_reset  (.clk(clk_bus), .arst_n(rst_bus_n),  .rst_n(bus_rst_n));
   reset_sync u_dbg_reset  (.clk(clk_dbg), .arst_n(rst_dbg_n),  .rst_n(dbg_rst_n));
 
-  // Each side of a crossing is held in reset while either domain is, so both pointer
-  // sets or both handshake ends clear together.
-  reset_sync u_core_bus_reset (.clk(clk_cpu), .arst_n(core_rst_n && bus_rst_n),  .rst_n(core_bus_rst_n));
-  reset_sync u_bus_core_reset (.clk(clk_bus), .arst_n(bus_rst_n && core_rst_n),  .rst_n(bus_core_rst_n));
-  reset_sync u_core_dbg_reset (.clk(clk_cpu), .arst_n(core_rst_n && dbg_rst_n),  .rst_n(core_dbg_rst_n));
-  reset_sync u_dbg_core_reset (.clk(clk_dbg), .arst_n(dbg_rst_n && core_rst_n),  .rst_n(dbg_core_rst_n));
+  link_reset u_bus_link (
+    .main_clk     (clk_cpu),
+    .main_rst_n   (core_rst_n),
+    .main_up      (bus_link_up),
+    .main_clear_n (bus_link_clear_n),
+    .far_clk      (clk_bus),
+    .far_rst_n    (bus_rst_n),
+    .far_up       (bus_side_up),
+    .far_clear_n  (bus_side_clear_n)
+  );
 
-  logic bus_link_up;
-
-  always_ff @(posedge clk_cpu or negedge core_bus_rst_n)
-    if (!core_bus_rst_n)
-      bus_link_up <= 1'b0;
-    else
-      bus_link_up <= 1'b1;
+  link_reset u_dbg_link (
+    .main_clk     (clk_cpu),
+    .main_rst_n   (core_rst_n),
+    .main_up      (dbg_link_up),
+    .main_clear_n (dbg_link_clear_n),
+    .far_clk      (clk_dbg),
+    .far_rst_n    (dbg_rst_n),
+    .far_up       (dbg_side_up),
+    .far_clear_n  (dbg_side_clear_n)
+  );
 
   //--------------------------------------------------------------------------
   // pipeline and caches
@@ -271,13 +282,15 @@ module cpu_core #(
 
   async_fifo #(.WIDTH(REQUEST_BITS), .ADDR_BITS(REQUEST_FIFO_BITS)) u_request_fifo (
     .write_clk   (clk_cpu),
-    .write_rst_n (core_bus_rst_n),
+    .write_rst_n (bus_link_clear_n),
+    .write_up    (bus_link_up),
     .write_valid (request_valid),
     .write_ready (request_ready),
     .write_data  ({request_write, request_addr, request_wdata, request_wstrb}),
     .write_empty (),
     .read_clk    (clk_bus),
-    .read_rst_n  (bus_core_rst_n),
+    .read_rst_n  (bus_side_clear_n),
+    .read_up     (bus_side_up),
     .read_valid  (bus_request_valid),
     .read_ready  (bus_request_ready),
     .read_data   (bus_request)
@@ -286,13 +299,15 @@ module cpu_core #(
   // Sized for one whole line, which is all the bus side lets be open.
   async_fifo #(.WIDTH(XLEN), .ADDR_BITS(LINE_ADDR)) u_response_fifo (
     .write_clk   (clk_bus),
-    .write_rst_n (bus_core_rst_n),
+    .write_rst_n (bus_side_clear_n),
+    .write_up    (bus_side_up),
     .write_valid (bus_beat_valid),
     .write_ready (),
     .write_data  (bus_beat_data),
     .write_empty (bus_beat_room),
     .read_clk    (clk_cpu),
-    .read_rst_n  (core_bus_rst_n),
+    .read_rst_n  (bus_link_clear_n),
+    .read_up     (bus_link_up),
     .read_valid  (beat_valid),
     .read_ready  (beat_ready),
     .read_data   (beat_data)
@@ -301,7 +316,7 @@ module cpu_core #(
   bus_interface #(.XLEN(XLEN)) u_bus_interface (
     .clk           (clk_bus),
     .rst_n         (bus_rst_n),
-    .link_rst_n    (bus_core_rst_n),
+    .link_rst_n    (bus_side_clear_n),
     .fifo_valid    (bus_request_valid),
     .fifo_ready    (bus_request_ready),
     .fifo_write    (bus_request[REQUEST_BITS-1]),
@@ -335,7 +350,8 @@ module cpu_core #(
   debug_unit #(.XLEN(XLEN)) u_debug_unit (
     .clk           (clk_dbg),
     .rst_n         (dbg_rst_n),
-    .link_rst_n    (dbg_core_rst_n),
+    .link_up       (dbg_side_up),
+    .link_rst_n    (dbg_side_clear_n),
     .dbg_req_valid (dbg_req_valid),
     .dbg_req_ready (dbg_req_ready),
     .dbg_req_op    (dbg_req_op),
@@ -354,7 +370,8 @@ module cpu_core #(
   debug_target #(.XLEN(XLEN)) u_debug_target (
     .clk           (clk_cpu),
     .rst_n         (core_rst_n),
-    .link_rst_n    (core_dbg_rst_n),
+    .link_up       (dbg_link_up),
+    .link_rst_n    (dbg_link_clear_n),
     .request       (request),
     .request_op    (request_op),
     .request_addr  (request_addr_dbg),

@@ -1,13 +1,14 @@
 // Core side of the debug handshake. A request is taken when its synchronized request
 // line rises, carried out through the pipeline's run control, and answered by raising
 // the acknowledge with the answer word already in place. The state machine runs on the
-// core reset alone, so an operation that has started always finishes; if the debug
-// side was reset meanwhile, the finished operation is not acknowledged.
+// core reset alone, so an operation that has started always finishes; if the link went
+// down meanwhile (a debug reset), the finished operation is not acknowledged.
 module debug_target #(
   parameter int XLEN = 64
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            link_up,
   input  logic            link_rst_n,
 
   // handshake
@@ -37,7 +38,6 @@ module debug_target #(
   typedef enum logic [2:0] {IDLE, HALTING, STEPPING, EXECUTING, ANSWERING} state_t;
 
   state_t state;
-  logic   link_up;
   logic   request_sync;
   logic   stale;
   logic   start;
@@ -50,12 +50,6 @@ module debug_target #(
     .d     (request),
     .q     (request_sync)
   );
-
-  always_ff @(posedge clk or negedge link_rst_n)
-    if (!link_rst_n)
-      link_up <= 1'b0;
-    else
-      link_up <= 1'b1;
 
   assign start = (state == IDLE) && link_up && request_sync && !acknowledge;
 

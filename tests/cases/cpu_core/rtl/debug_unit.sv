@@ -1,12 +1,13 @@
 // Debug port on the debug clock. An accepted request is held in registers and offered
 // to the core by a four-phase request/acknowledge handshake, and the core's answer is
-// taken when the acknowledge arrives. If the core is reset while a request is open,
-// the request is answered with zero so that the debugger never waits for it.
+// taken when the acknowledge arrives. If the link goes down while a request is open
+// (a core reset), the request is answered with zero so that the debugger never waits.
 module debug_unit #(
   parameter int XLEN = 64
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            link_up,
   input  logic            link_rst_n,
 
   input  logic            dbg_req_valid,
@@ -26,7 +27,6 @@ module debug_unit #(
   input  logic [XLEN-1:0] answer
 );
 
-  logic link_up;
   logic acknowledge_sync;
   logic open;
   logic accept;
@@ -42,16 +42,12 @@ module debug_unit #(
   assign accept        = dbg_req_valid && dbg_req_ready;
 
   always_ff @(posedge clk or negedge link_rst_n)
-    if (!link_rst_n) begin
-      link_up <= 1'b0;
+    if (!link_rst_n)
       request <= 1'b0;
-    end else begin
-      link_up <= 1'b1;
-      if (accept)
-        request <= 1'b1;
-      else if (acknowledge_sync)
-        request <= 1'b0;
-    end
+    else if (accept)
+      request <= 1'b1;
+    else if (acknowledge_sync)
+      request <= 1'b0;
 
   always_ff @(posedge clk)
     if (accept) begin

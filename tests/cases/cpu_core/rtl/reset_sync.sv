@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges
+// Reset synchronizer: the reset input passes two flops, so the domain enters and leaves reset on its own clock
 module reset_sync (
   input  logic clk,
   input  logic arst_n,
@@ -7,13 +7,9 @@ module reset_sync (
 
   logic stage_n;
 
-  always_ff @(posedge clk or negedge arst_n)
-    if (!arst_n) begin
-      stage_n <= 1'b0;
-      rst_n   <= 1'b0;
-    end else begin
-      stage_n <= 1'b1;
-      rst_n   <= stage_n;
-    end
+  always_ff @(posedge clk) begin
+    stage_n <= arst_n;
+    rst_n   <= stage_n;
+  end
 
 endmodule
