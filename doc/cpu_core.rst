@@ -14,12 +14,19 @@ The core runs RV64I (RV32I when ``XLEN`` is 32) in user mode, plus ``MUL`` and, 
 bits, ``MULW``, unless ``MUL_STAGES`` is 0. That configuration has no multiplier, and a
 multiply is an unknown instruction. There are no CSRs. ``ECALL`` and ``EBREAK`` halt the core with the PC
 on the next instruction, and any other instruction that it does not know halts it
-with the PC on that instruction. After a core reset it starts fetching at address 0.
+with the PC on that instruction. ``FENCE`` (MISC-MEM with funct3 000, whatever its
+other fields) runs as a no-op. FENCE.I (Zifencei) is not implemented and halts the core
+like any other unknown instruction, as do the other MISC-MEM encodings. After a core
+reset it starts fetching at address 0. The register file is not reset, so registers
+other than ``x0`` are undefined after power-up and keep their values through a core
+reset.
 
 The pipeline has a fetch stage, a decode stage, execute stages X1 to Xn and a
 writeback stage, where n is ``MUL_STAGES`` but at least two. X1 holds the ALU and
 resolves branches and jumps (there is no prediction, so a taken branch costs two
-bubbles), and it starts the data cache read. X2 compares the data cache tags and
+bubbles), and it starts the data cache read. Fetch runs ahead without prediction, so it
+can read the line of either of the two instructions after a taken branch or jump, or of
+the instruction after one that halts the core, although they never run. X2 compares the data cache tags and
 aligns load data. A multiply adds one slice of its second operand in each of the
 first ``MUL_STAGES`` execute stages. Every instruction passes every stage, so the
 register file needs one write port. Decode picks operands from the register file and
@@ -32,7 +39,8 @@ words. A way holds its data in ``XLEN/32`` ``fakeram7_256x32`` arrays and its ta
 one ``fakeram7_64x21``. Valid bits sit in flip-flops, so a reset clears them at once.
 The 32-bit configuration needs 22 tag bits, and the one that the SRAM has no room for
 is kept in flip-flops too. A refill takes the first invalid way, else the way after
-the most recently used one (least recently used for two ways). The data cache writes
+the most recently used one (least recently used for two ways). A fetch, a load or
+store hit and a refill each make their way the most recently used one. The data cache writes
 through and does not allocate on a store miss. Each SRAM port does one thing a cycle,
 so a store hit that writes the array makes the next load read again a cycle later.
 The instruction cache never sees stores, so code must not be changed while it may be
@@ -58,6 +66,7 @@ module              contents
 ``cpu_core_small``  the reduced configuration
 ``clock_mux``       ``clk_sel ? clk_bus : clk_core`` for the core logic
 ``reset_sync``      two-flop reset synchronizer
+``link_reset``      reset handshake of one crossing
 ``bit_sync``        two-flop synchronizer for pointers and handshake lines
 ``async_fifo``      FIFO with Gray pointers between two clocks
 ``bus_interface``   bus side of the request and response FIFOs
@@ -103,7 +112,7 @@ port                dir width      meaning
 ``clk_bus``         in  1          bus clock, and core clock in mode bus
 ``clk_dbg``         in  1          debug clock
 ``clk_sel``         in  1          static: 0 selects mode func, 1 mode bus
-``rst_core_n``      in  1          core reset, active low, asynchronous assertion
+``rst_core_n``      in  1          core reset, active low, asynchronous (see Resets)
 ``rst_bus_n``       in  1          bus reset, as above
 ``rst_dbg_n``       in  1          debug reset, as above
 ``bus_req_valid``   out 1          request valid (``clk_bus``)
@@ -122,8 +131,13 @@ port                dir width      meaning
 ``dbg_req_wdata``   in  XLEN       write data
 ``dbg_rsp_valid``   out 1          one answer for each request taken, in order
 ``dbg_rsp_data``    out XLEN       read data, zero for operations without data
-``dbg_halted``      out 1          core halted, synchronized to ``clk_dbg``
+``dbg_halted``      out 1          core halted, through two flops on ``clk_dbg``; low
+                                   during a debug reset, and already high when a halt or
+                                   step is answered
 =================== === ========== ====================================================
+
+A request keeps ``bus_req_valid`` and its fields until it is taken, unless a bus reset
+drops it.
 
 A store's ``bus_req_addr`` is the address of its first byte, and its data sits in the
 lanes that ``bus_req_wstrb`` enables. Misaligned loads and stores are not supported.
@@ -154,11 +168,12 @@ Clocks and crossings
 The core logic runs on the output of ``clock_mux``, which is ``clk_core`` in mode
 func and ``clk_bus`` in mode bus. The bus interface runs on ``clk_bus`` and the debug
 unit on ``clk_dbg``. In the benches and constraints the bus period is twice the core
-period and the debug period four times it.
+period and the debug period four times it. The three clocks are unrelated. The logic
+works at any ratio and phase, but the constraints and the layout are for 1:2:4 only.
 
 Every crossing is one of these: the Gray pointers of the two FIFOs, the debug
-request and acknowledge lines, ``dbg_halted``, and the resets that each domain passes
-to the others. Data words never pass through a synchronizer. A FIFO entry is read
+request and acknowledge lines, ``dbg_halted``, and the lines of the two reset
+handshakes. Data words never pass through a synchronizer. A FIFO entry is read
 only after its write pointer has crossed, and the debug words only after the request
 or acknowledge line has crossed. Assertions in ``async_fifo``, ``debug_unit`` and
 ``debug_target`` check that such a word holds still from the cycle it is published
@@ -183,37 +198,63 @@ corner, so their cell delays take a 10% derate each way, against 5% for every ot
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a
-synchronizer on its own clock. Each FIFO and the debug handshake have a reset on
-each side that is asserted while either domain is in reset, so the two ends always
-clear together and neither side sees a half-cleared pointer or a stale word. No port
-takes a transfer while the logic behind it is in reset. The table gives what a reset
-of one domain alone does.
+Each reset pin passes two flops on its own domain's clock, so the domain enters reset
+at the second rising edge of its clock after the pin falls and leaves it at the second
+rising edge after the pin rises (a third, where the pin changes close to an edge). A
+reset must therefore be held for at least two cycles of its own clock while that clock
+runs. At power-up the three resets are asserted together. Every flop clear in the
+block comes from a flop on the clock of the flops that it clears, so no reset lands at
+an arbitrary phase of a clock that keeps running.
+
+Each crossing has a reset handshake of its own (``link_reset``), one for the two FIFOs
+between core and bus and one for the debug handshake. A reset of either domain takes
+the link down. Both sides first stop their transfers, then the far side (bus or debug)
+clears its end and acknowledges, and only then does the core side clear its own end.
+Neither end therefore sees the other's pointer or handshake line return to zero while
+it still uses it. Each side stops its transfers a cycle before its clear asserts and
+resumes them a cycle after the clear is released. Once both domains are out of reset,
+the link comes up again within ten cycles of each of its two clocks, which is a whole
+handshake after a reset that arrived while the link was still coming up.
+
+Seen from the other side of a crossing, a reset begins when it arrives there through a
+synchronizer. A core reset reaches the bus and debug sides two or three edges of their
+clock after the third rising edge of the core clock that follows the fall of
+``rst_core_n``. A bus or debug reset reaches the core side two or three core clock
+edges after the third rising edge of its own clock. Until then that side carries on as
+before, and a request that it takes still gets exactly one answer. The table gives what
+a reset of one domain alone does.
 
 =========== ==================================================================================
 reset       effect
 =========== ==================================================================================
-core        The pipeline, both caches (valid bits), the memory port and the core side of the
-            debug handshake are cleared, and the core runs from address 0 once released. Both
-            FIFOs are emptied. A request already in the bus output register still completes on
-            the bus, and the beats of a line read that was issued before the reset are taken
-            from the bus and dropped. ``dbg_req_ready`` is low during the reset, and a debug
-            request that was open is answered with zero so that the debugger never waits.
-bus         ``bus_req_valid`` drops at once and bus responses are ignored. Both FIFOs are
-            emptied, so queued requests are lost (at most the request FIFO's depth and one
-            in the output register, five in the full block). The bus outside is expected to drop an open read
-            with the same reset. A line read that was lost is sent again, so fetches and
-            loads carry on. Stores that were lost are not repeated, and software must treat
-            a bus reset as a loss of memory contents. Stores issued during the reset wait.
-debug       The debug unit and the core side of the handshake are cleared, and
-            ``dbg_req_ready`` and ``dbg_rsp_valid`` stay low during the reset. An operation
-            that the core has started still finishes, but it is not answered. The core keeps
+core        The pipeline, both caches (valid bits), the memory port and the core side of both
+            crossings are cleared, and the core runs from address 0 once released. Both FIFOs
+            are emptied. Until the reset reaches the bus side, the bus interface can still take
+            requests from the request FIFO. Those and a request already in the bus output
+            register complete on the bus, and the beats of every line read issued before then
+            are taken from the bus and dropped. ``dbg_req_ready`` is low from the time the reset
+            reaches the debug side until the link is up again. A debug request that is open
+            then, and whose answer is not yet on its way, is answered with zero so that the
+            debugger never waits.
+bus         ``bus_req_valid`` drops at the second rising edge of ``clk_bus``, and bus responses
+            are ignored from then on. Both FIFOs are emptied, so queued requests are lost (at
+            most the request FIFO's depth and one in the output register, five in the full
+            block). The bus outside is expected to drop an open read with the same reset. Until
+            the reset reaches the core side, the core still queues requests and takes beats
+            that are already in the response FIFO. A line read that was lost is sent again, so
+            fetches and loads carry on. Stores that were lost are not repeated, and software
+            must treat a bus reset as a loss of memory contents. Both caches keep their lines,
+            so a store that hit in the data cache and was then lost stays visible to loads until
+            its line is evicted. Stores issued while the link is down wait.
+debug       The debug unit and the debug side of the handshake are cleared, and
+            ``dbg_req_ready`` and ``dbg_rsp_valid`` are low from the second rising edge of
+            ``clk_dbg`` until the link is up again. An operation that the core has started
+            before the reset reaches it still finishes, but it is not answered. The core keeps
             running or stays halted as it was.
 =========== ==================================================================================
 
 A first request in the cycle after a reset ends is held off by ``dbg_req_ready`` or
-by the FIFOs until the crossing is up again (a few cycles of the slower clock), and it
-then completes normally.
+by the FIFOs until the crossing is up again, and it then completes normally.
 
 SRAM models
 -----------

@@ -289,6 +289,24 @@ To try the tool before your own block, ``make tiny`` builds a small routed block
 with fill and taps, two modes) in ``build/tiny``. The output shown below comes from a configuration written for it
 from the example above, with 2 router threads, and the whole sequence ran in about 10 minutes on 2 cores.
 
+``tiny_alu`` computes on ``a`` and ``b`` as 16-bit unsigned values:
+
+== ================================================ ========================================
+op ``y``                                            ``carry``
+== ================================================ ========================================
+0  a + b                                            carry out of bit 15
+1  a - b                                            borrow (bit 16 of the 17-bit difference)
+2  a AND b                                          0
+3  a OR b                                           0
+4  a XOR b                                          0
+5  a shifted left by b[3:0]                         0
+6  a shifted right, logically, by b[3:0]            0
+7  a[7:0] x b[7:0] when ``mul_en`` is 1, else NOT a 0
+== ================================================ ========================================
+
+``zero`` is 1 when ``y`` is 0. ``op``, ``a`` and ``b`` are registered on ``clk``, and ``y``, ``carry`` and ``zero``
+one cycle later. ``rst_n`` clears every register asynchronously, and ``mul_en`` is a static setting.
+
 Check first. ``check`` reads every input, writes nothing, and prints what it found. On the tiny block it took 50 s:
 
 .. code-block:: text
