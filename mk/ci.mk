@@ -59,7 +59,7 @@ cpu_core-small-judge-start:
 # CI steps
 # Each step records its result and time in $(CI_RESULTS) and never stops make, so that independent
 # steps still run. A step whose prerequisite did not pass fails without running.
-CI_STEPS := tools tiny unit flow spef judge-start pass1 pass2 changes coverage judge null judge-null bars faults
+CI_STEPS := tools tiny unit resets flow spef judge-start pass1 pass2 changes coverage judge null judge-null bars faults
 CI_KNOWN_MISSES := tests/ci_known_misses.tsv
 .PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
 
@@ -102,6 +102,7 @@ ci_make = env MAKEFLAGS= $(MAKE) --no-print-directory
 # edits of its own besides its two routing rounds.
 ci_tiny = timeout 10m $(ci_make) tiny TINY_CORES=$(CI_TINY_CORES)
 ci_unit = timeout 15m $(PYTHON) -m pytest tests/unit -q -p no:cacheprovider -n $(CI_UNIT_WORKERS) --dist loadgroup
+ci_resets = timeout 2m $(ci_make) cpu_core-reset-check
 ci_flow = timeout 50m $(ci_make) cpu_core-small CPU_CORE_SMALL_CORES=$(CI_FLOW_CORES)
 ci_spef = timeout 2m $(ci_make) cpu_core-small-spef
 ci_pass = timeout 85m $(ci_make) cpu_core-small-pass PASS=$(CI_BUILD)/$(1)
@@ -127,6 +128,9 @@ ci-tiny: ci-tools
 
 ci-unit: ci-tiny
 	$(call ci_step,unit,tiny,$(ci_unit))
+
+ci-resets: ci-tools
+	$(call ci_step,resets,tools,$(ci_resets))
 
 ci-flow: ci-tools
 	$(call ci_step,flow,tools,$(ci_flow))
