@@ -103,13 +103,15 @@ def test_clears_from_own_clock_flops_pass(tmp_path):
 module clean (input logic clk_a, clk_b, select, rst_a_n, rst_b_n, d, output logic [1:0] qa, output logic qb,
               output logic qm);
   logic clk_m, reset_a_n, reset_b_n, reset_m_n, abort, cleared_n, stage_n;
+  logic [1:0] pair_n;
   assign clk_m = select ? clk_b : clk_a;
   sync_reset u_sync_a (.clk(clk_a), .pin_n(rst_a_n), .rst_n(reset_a_n));
   sync_reset u_sync_b (.clk(clk_b), .pin_n(rst_b_n), .rst_n(reset_b_n));
   sync_reset u_sync_m (.clk(clk_m), .pin_n(rst_a_n && rst_b_n), .rst_n(reset_m_n));
 
   always_ff @(posedge clk_a) abort <= d;
-  assign cleared_n = reset_a_n && !abort;
+  assign pair_n = ~{reset_b_n, !reset_a_n};
+  assign cleared_n = pair_n[0] && !abort;
   always_ff @(posedge clk_a or negedge cleared_n)
     if (!cleared_n) stage_n <= 1'b0;
     else stage_n <= 1'b1;
