@@ -1,7 +1,9 @@
 # Asynchronous clears and sets of cpu_core, both sizes
 
 CPU_CORE_RESET_RTL ?= tests/cases/cpu_core/rtl
-CPU_CORE_RESET_CHECK = $(PYTHON) tests/cases/cpu_core/tools/reset_clear_check.py --rtl $(CPU_CORE_RESET_RTL)
+CPU_CORE_RESET_MODELS ?= tests/cases/cpu_core/models
+CPU_CORE_RESET_CHECK = $(PYTHON) tests/cases/cpu_core/tools/reset_clear_check.py --rtl $(CPU_CORE_RESET_RTL) \
+    --models $(CPU_CORE_RESET_MODELS)
 
 .PHONY: cpu_core-reset-check
 
