@@ -36,12 +36,12 @@ model = ["tests/cases/cpu_core/models/fakeram7_64x21.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_bus_n", "rst_dbg_n"]
-reason = "asynchronous reset inputs, each released through its own domain's reset synchroniser"
+reason = "asynchronous reset inputs, each taken through its own domain's reset synchroniser for assertion and release alike"
 
 [[crossing]]
-scheme = "reset"
-from = ["*u_core_reset.rst_n", "*u_bus_reset.rst_n", "*u_dbg_reset.rst_n"]
-reason = "a domain's reset is passed to the far side of each of its crossings through a reset synchroniser there"
+scheme = "synchroniser"
+from = ["*u_bus_link.request", "*u_bus_link.acknowledge", "*u_bus_link.need", "*u_dbg_link.request", "*u_dbg_link.acknowledge", "*u_dbg_link.need"]
+reason = "lines of the two reset handshakes, which pass a domain's reset to the far side of each of its crossings through a synchroniser there, for assertion and release alike"
 
 [[crossing]]
 scheme = "synchroniser"

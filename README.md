@@ -197,7 +197,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 | post-route flavor restores | a pin over its limit on a net with flavor edits alone gets every flavor edit on the net back, the loads' included, where the driver's alone may do. A restore that would leave an endpoint exactly at its start slack is refused, and the pin then counts as unresolved. The final flavor round may take a restored cell's flavor step again, since nothing marks it |
 | trims per endpoint | the limit of three trims counts per endpoint, scene and round. An endpoint broken at several scenes, or again after its third trim, can take more, and the whole batch is taken back when no move is linked to what broke |
 | admission estimate for removals | the decision estimate of a removal's merged net still reads short of the worker's timing (about 230 ps by a hand reckoning against the worker's 346 ps at the worst full-size pin, `runs/cpu_core/merged_net.md`), so such removals are admitted and then trimmed. The resistance of a net's path is taken as 2T/C, which lay between 0.49 and 1.99 times the extracted figure |
-| cpu_core behaviour | a bus reset drops up to the request FIFO's depth plus one queued stores (five in the full block, three in the reduced); a debug single step is answered one cycle before it executes. The bench resets the bus three bus cycles after the first write, so only two stores are queued there and a deeper FIFO than the configuration's would not be caught; the reduced testbench states NREG and the FIFO depth by hand |
+| cpu_core behaviour | a bus reset drops up to the request FIFO's depth plus one queued stores (five in the full block, three in the reduced). The bench resets the bus three bus cycles after the first write, so only two stores are queued there and a deeper FIFO than the configuration's would not be caught; the reduced testbench states NREG and the FIFO depth by hand |
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
 | `spread_timer` | 0.01 ps, the measured 0.0005 ps rounded up to a hundredth, from two null edits of one block (`runs/cpu_core/spread_timer.md`). A design whose worst endpoint sits where the workers' and the judge's timers differ could need more |
