@@ -251,7 +251,8 @@ comes from ``+period_ns`` and the bus and debug periods follow from it.
 ``bench/asm.py`` assembles the workloads, runs each on its own instruction-set model
 and writes the three programs (run ``python3 tests/cases/cpu_core/bench/asm.py``). The
 model takes register numbers modulo ``NREG``, and without a multiplier it stops on a
-multiply with the PC on it, as the core does. The workload of full and xlen32 has
+multiply with the PC on it, as the core does. Its only MISC-MEM instruction is
+``FENCE`` (funct3 000), and it stops on any other with the PC on it. The workload of full and xlen32 has
 back-to-back dependent ALU instructions, loads used at once, a multiply chain, byte
 and halfword accesses, three lines of one set (so both ways fill and one is evicted),
 every branch kind, and a call and return. Every workload writes each data word before
@@ -264,6 +265,33 @@ FIFO. A few instructions name ``x5`` to ``x8`` to check that register numbers wr
 the write to ``x8`` must be dropped like a write to ``x0``. The workload ends on a
 ``MUL``, so the final PC is the address of the multiply, and the store behind it makes
 the run fail if the core executes the multiply.
+
+The step and MISC-MEM runs load programs of their own in place of the workload and
+drive them with a debug script. ``asm.py`` writes both into each program file and takes
+every PC, register and memory word that the script expects from its model. The script
+waits for a halt by reading the PC until the answer is not zero, because a read while
+the core runs is answered with zero.
+
+In the step program, each case sets up ``x1`` to ``x3`` and halts on an ``EBREAK`` in
+front of the instruction under test. One single step must then leave the PC on that
+instruction's successor, with its result already in the register or memory word, and a
+further step or a resume runs the successor. For every kind of instruction the
+successor is once an ``ECALL`` and once an ``EBREAK``: ALU, ``LUI``, ``AUIPC``, a load
+that hits and one that misses, a store that hits and one that misses, a branch taken
+and not taken, ``JAL``, ``JALR``, ``MUL`` where the configuration has a multiplier, and
+``FENCE``. A taken branch or jump skips two traps on its way to the one at its target.
+These cases place the stepped instruction and its successor in one instruction cache
+line, so the trap is already in decode when the step drains. Three more cases put the
+trap at the start of the next line, three have an ordinary successor, and in small a
+last one steps onto a multiply, which must leave the PC where it was.
+
+The MISC-MEM program starts every case from a core reset. An ``EBREAK`` at address 0
+halts the core, the script writes the case's address into ``x1``, and a resume jumps
+there through a ``JALR``. The words with funct3 010 to 111 (``0x0000a00f`` to
+``0x0000f00f``) and ``FENCE.I`` (``0x0000100f`` and ``0x0ff0100f``) must halt the core
+with the PC on them and ``x2`` unchanged, so the instruction behind them has not run.
+Four ``FENCE`` words with other fm, pred, succ, rd and rs1 fields (``0x0000000f``,
+``0x0ff0000f``, ``0x8330000f`` and ``0x0ff0810f``) must run as no-ops.
 
 ``bench/run_bench.sh full`` (or ``xlen32`` or ``small``) builds and runs all runs with
 Verilator and fails if any of them does. ``RUNS`` selects some of the runs, and
@@ -292,6 +320,12 @@ plusargs                              what the run checks
                                       small) and the rest must arrive in order
 ``+test=reset_dbg``                   debug reset during a debug memory read, and a new
                                       request raised in the first cycle after release
+``+test=step``                        the step program: one single step over every kind of
+                                      instruction, followed by a trap or an ordinary one
+``+test=step +seed=3 +ready=20``      the same with the bus ready 20% of the time
+``+test=step +bus_clock``             the same in mode bus
+``+test=misc_mem``                    the MISC-MEM program: every encoding other than
+                                      ``FENCE`` halts the core on it, and ``FENCE`` is a no-op
 ===================================== ========================================================
 
 The debug run writes and reads back register ``x14``. In small that register is

@@ -9,6 +9,8 @@ RESULT_BASE = 0x3000
 SETS = 64
 LINE_WORDS = 4
 SCRATCH_REGISTER = 14
+ECALL = 0x00000073
+EBREAK = 0x00100073
 
 OPCODES = {
     "load": 0b0000011, "misc": 0b0001111, "imm": 0b0010011, "auipc": 0b0010111,
@@ -128,7 +130,9 @@ class Assembler:
     def sraw(self, rd, a, b): self.r_type("op32", 5, 0x20, rd, a, b)
     def mulw(self, rd, a, b): self.r_type("op32", 0, 1, rd, a, b)
     def fence(self): self.emit(0x0000000f)
-    def ecall(self): self.emit(0x00000073)
+    def ecall(self): self.emit(ECALL)
+    def ebreak(self): self.emit(EBREAK)
+    def word(self, value): self.emit(value)
 
     def li(self, rd, value):
         value = sign(value, 32)
@@ -458,6 +462,173 @@ def small_workload():
     return a
 
 
+MISC_MEM_UNKNOWN = [0x0000a00f, 0x0000b00f, 0x0000c00f, 0x0000d00f, 0x0000e00f, 0x0000f00f, 0x0000100f, 0x0ff0100f]
+MISC_MEM_FENCES = [0x0000000f, 0x0ff0000f, 0x8330000f, 0x0ff0810f]
+
+
+class Segment:
+    def __init__(self, name, checks, mode, end):
+        self.name = name
+        self.checks = checks
+        self.mode = mode
+        self.end = end
+
+
+def step_workload(xlen, multiplier):
+    """Segments for single steps. Each one sets up x1 to x3, halts on an EBREAK and is
+    stepped over one instruction, whose successor is an ECALL or EBREAK (the target,
+    where a branch or jump is taken). A step or a resume then runs that trap, and the
+    core halts where the next segment begins."""
+    a = Assembler(xlen)
+    width = xlen // 8
+    line = LINE_WORDS * width
+    load, store = (a.ld, a.sd) if xlen == 64 else (a.lw, a.sw)
+    data = {}
+    segments = []
+
+    def trap(kind):
+        a.ecall() if kind == "ecall" else a.ebreak()
+
+    # The stepped instruction goes at offset within a block of span bytes. At offset 0 of
+    # 16 bytes, it shares an instruction cache line with its successor and a target up
+    # to three words on, so the trap is fetched before the step has drained.
+    def halt_before(offset=0, span=16):
+        while (a.here + 4) % span != offset:
+            a.addi(0, 0, 0)
+        a.ebreak()
+
+    def segment(kind, trap_kind, mode, offset=0, span=16):
+        number = len(segments)
+        address = DATA_BASE + 0x40 * number
+        data[address] = (0x0123_4567_89ab_cdef * (number + 1)) & ((1 << xlen) - 1)
+        checks = [("register", 1)]
+        target = f"target_{number}"
+
+        a.li(1, 0x100 + 0x11 * number)
+        if kind == "alu":
+            a.addi(2, 0, 0x123)
+        elif kind.startswith(("load", "store")):
+            a.li(2, address)
+            if kind.endswith("hit"):
+                load(3, 2, 0)
+        elif kind == "mul":
+            a.li(2, 0x1234 + number)
+            a.li(3, 0x5678)
+        elif kind == "jalr":
+            base = a.here
+            a.auipc(2, 0)
+        halt_before(offset, span)
+
+        if kind == "alu":
+            a.add(1, 1, 2)
+        elif kind == "lui":
+            a.lui(1, 0x12345 + number)
+        elif kind == "auipc":
+            a.auipc(1, 0x3 + number)
+        elif kind.startswith("load"):
+            load(1, 2, 0)
+        elif kind.startswith("store"):
+            store(1, 2, 0)
+            checks.append(("memory", address))
+        elif kind == "branch taken":
+            a.beq(1, 1, target)
+        elif kind == "branch not taken":
+            a.bne(1, 1, target)
+        elif kind == "jal":
+            a.jal(1, target)
+        elif kind == "jalr":
+            a.jalr(1, 2, a.here + 12 - base)
+            checks.append(("register", 2))
+        elif kind == "mul":
+            a.mul(1, 2, 3)
+        elif kind == "fence":
+            a.fence()
+        else:
+            raise ValueError(kind)
+
+        # A taken branch or jump skips two traps of the same kind.
+        if kind in ("branch taken", "jal", "jalr"):
+            trap(trap_kind)
+            trap(trap_kind)
+            a.label(target)
+        trap(trap_kind)
+        if kind == "branch not taken":
+            a.label(target)
+        name = f"{kind} then {trap_kind}" + (" in the next line" if offset else "")
+        segments.append(Segment(name, checks, mode, a.here))
+
+    kinds = ["alu", "lui", "auipc", "load hit", "load miss", "store hit", "store miss", "branch taken",
+             "branch not taken", "jal", "jalr"] + (["mul"] if multiplier else []) + ["fence"]
+    for kind_index, kind in enumerate(kinds):
+        for trap_index, trap_kind in enumerate(("ecall", "ebreak")):
+            segment(kind, trap_kind, "step" if (kind_index + trap_index) % 2 == 0 else "resume")
+
+    # successor at the start of the next line
+    segment("alu", "ecall", "step", line - 4, line)
+    segment("load miss", "ebreak", "resume", line - 4, line)
+    segment("branch taken", "ecall", "resume", line - 4, line)
+
+    # successors that are ordinary instructions
+    number = len(segments)
+    a.li(1, 0x100 + 0x11 * number)
+    a.addi(2, 0, 5)
+    halt_before()
+    a.add(1, 1, 2)
+    a.addi(1, 1, 1)
+    a.ecall()
+    segments.append(Segment("alu then alu", [("register", 1)], "resume", a.here))
+
+    number = len(segments)
+    address = DATA_BASE + 0x40 * number
+    data[address] = 0x2468ace0
+    a.li(2, address)
+    a.li(1, 0x100 + 0x11 * number)
+    halt_before()
+    load(1, 2, 0)
+    a.add(1, 1, 1)
+    a.ecall()
+    segments.append(Segment("load miss then alu", [("register", 1)], "resume", a.here))
+
+    number = len(segments)
+    a.li(1, 0x100 + 0x11 * number)
+    halt_before()
+    a.beq(1, 1, "target_alu")
+    a.ecall()
+    a.ecall()
+    a.label("target_alu")
+    a.addi(1, 1, 7)
+    a.ecall()
+    segments.append(Segment("branch taken then alu", [("register", 1)], "resume", a.here))
+
+    # Without a multiplier a step on a multiply halts with the PC on it, so this comes last.
+    if not multiplier:
+        number = len(segments)
+        a.li(1, 0x100 + 0x11 * number)
+        a.addi(2, 0, 3)
+        halt_before()
+        a.label("unknown")
+        a.mul(1, 1, 2)
+        a.ecall()
+        segments.append(Segment("unknown multiply", [("register", 1)], None, a.labels["unknown"]))
+    return a, segments, data
+
+
+def misc_mem_workload(xlen):
+    """Every MISC-MEM case starts from a core reset. The EBREAK at 0 halts the core, the
+    bench writes the case's address into x1, and the resume jumps there."""
+    a = Assembler(xlen)
+    a.ebreak()
+    a.jalr(0, 1, 0)
+    cases = []
+    for number, word in enumerate(MISC_MEM_UNKNOWN + MISC_MEM_FENCES):
+        cases.append((word, a.here))
+        a.addi(2, 0, 0x100 + number)
+        a.word(word)
+        a.addi(2, 2, 1)
+        a.ecall()
+    return a, cases
+
+
 class Model:
     def __init__(self, xlen, words, nreg=32, multiplier=True):
         self.xlen = xlen
@@ -575,9 +746,12 @@ class Model:
             else:
                 result = word((sign(low, 32) if alternate else low) >> (b & 31))
         elif opcode == OPCODES["misc"]:
-            pass
+            # FENCE alone: FENCE.I and the other funct3 values are unknown
+            if funct3 != 0:
+                return False
         elif opcode == OPCODES["system"]:
-            self.pc = next_pc
+            if instruction in (ECALL, EBREAK):
+                self.pc = next_pc
             return False
         else:
             return False
@@ -638,6 +812,124 @@ def render(assembler, nreg, multiplier, command):
     return "\n".join(lines) + "\n", len(words), len(model.writes)
 
 
+def run_to_halt(model, limit=10000):
+    for _ in range(limit):
+        if not model.step():
+            return
+    raise RuntimeError(f"model did not halt, pc {model.pc:x}")
+
+
+def literal(xlen, value):
+    return f"{xlen}'h{value & ((1 << xlen) - 1):0{xlen // 4}x}"
+
+
+def memory_task(name, memory, xlen):
+    width = xlen // 8
+    lines = [f"task automatic {name}();"]
+    for index in range(0, len(memory), width):
+        value = int.from_bytes(memory[index:index + width], "little")
+        if value:
+            lines.append(f"  memory[{index // width}] = {literal(xlen, value)};")
+    lines.append("endtask")
+    return lines
+
+
+def render_step(assembler, segments, data, nreg, multiplier):
+    """The single-step run's memory image, bus writes and debug script, with every
+    expected PC, register and memory word taken from the model."""
+    xlen = assembler.xlen
+    width = xlen // 8
+    model = Model(xlen, assembler.words(), nreg, multiplier)
+    for address, value in data.items():
+        model.memory[address:address + width] = value.to_bytes(width, "little")
+    image = bytes(model.memory)
+
+    script = []
+
+    def action(kind, addr, value, what):
+        script.append(f"  script(SCRIPT_{kind}, 32'h{addr:08x}, {literal(xlen, value)}, \"{what}\");")
+
+    def check(segment, when):
+        for kind, where in segment.checks:
+            if kind == "register":
+                action("READ_REGISTER", where, model.registers[where % nreg], f"{segment.name}: x{where} {when}")
+            else:
+                action("READ_MEMORY", where, model.read(where - where % width, width),
+                       f"{segment.name}: word {where:x} {when}")
+
+    for index, segment in enumerate(segments):
+        name = segment.name
+        run_to_halt(model)
+        action("STOP" if index == 0 else "RESUME", model.pc, 0, f"{name}: halt before the step")
+        check(segment, "before the step")
+        model.step()
+        action("STEP", model.pc, 0, f"{name}: pc after the step")
+        check(segment, "after the step")
+        if segment.mode == "step":
+            model.step()
+            action("STEP", model.pc, 0, f"{name}: pc after a step on the trap")
+        elif segment.mode == "resume":
+            run_to_halt(model)
+            action("RESUME", model.pc, 0, f"{name}: pc after a resume")
+        if model.pc != segment.end:
+            raise RuntimeError(f"{name}: model ends at {model.pc:x}, not at {segment.end:x}")
+        if segment.mode:
+            check(segment, "at the end")
+    if len(model.writes) > 64:
+        raise RuntimeError("the step run makes more writes than the bench can hold")
+
+    lines = memory_task("load_step_program", image, xlen)
+    lines.append("")
+    lines.append("task automatic load_step_expected();")
+    lines.append(f"  expected_writes = {len(model.writes)};")
+    for index, (addr, value, strobe) in enumerate(model.writes):
+        lines.append(f"  expected_addr[{index}] = 32'h{addr:08x}; expected_data[{index}] = {literal(xlen, value)};"
+                     f" expected_strb[{index}] = {width}'h{strobe:0{width // 4}x};")
+    lines.append("endtask")
+    lines.append("")
+    lines.append("task automatic load_step_script();")
+    lines.extend(script)
+    lines.append("endtask")
+    return lines
+
+
+def render_misc_mem(assembler, cases, nreg, multiplier):
+    """The MISC-MEM run: a core reset before each case, the jump to the case and its halt."""
+    xlen = assembler.xlen
+    model = Model(xlen, assembler.words(), nreg, multiplier)
+    image = bytes(model.memory)
+
+    script = []
+
+    def action(kind, addr, value, what):
+        script.append(f"  script(SCRIPT_{kind}, 32'h{addr:08x}, {literal(xlen, value)}, \"{what}\");")
+
+    for index, (word, address) in enumerate(cases):
+        name = f"misc-mem word {word:08x}"
+        legal = word & 0x7000 == 0
+        if index:
+            action("RESTART", 0, 0, f"{name}: core reset")
+            model.pc = 0
+        run_to_halt(model)
+        action("STOP", model.pc, 0, f"{name}: halt on the first ebreak")
+        model.registers[1 % nreg] = address
+        action("WRITE_REGISTER", 1, address, f"{name}: x1 write")
+        run_to_halt(model)
+        if model.pc != address + (16 if legal else 4):
+            raise RuntimeError(f"{name}: model halts at {model.pc:x}")
+        action("RESUME", model.pc, 0, f"{name}: pc at the halt")
+        action("READ_REGISTER", 2, model.registers[2 % nreg], f"{name}: x2 at the halt")
+    if model.writes:
+        raise RuntimeError("the MISC-MEM run makes bus writes")
+
+    lines = memory_task("load_misc_mem_program", image, xlen)
+    lines.append("")
+    lines.append("task automatic load_misc_mem_script();")
+    lines.extend(script)
+    lines.append("endtask")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
@@ -646,6 +938,9 @@ def main():
                 ("program_small.svh", small_workload(), 4, False)]
     for name, assembler, nreg, multiplier in programs:
         text, count, writes = render(assembler, nreg, multiplier, "python3 tests/cases/cpu_core/bench/asm.py")
+        step = render_step(*step_workload(assembler.xlen, multiplier), nreg, multiplier)
+        misc_mem = render_misc_mem(*misc_mem_workload(assembler.xlen), nreg, multiplier)
+        text += "\n" + "\n".join(step) + "\n\n" + "\n".join(misc_mem) + "\n"
         (arguments.out / name).write_text(text)
         print(f"{name}: {count} instructions, {writes} bus writes")
 

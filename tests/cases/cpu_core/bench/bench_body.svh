@@ -100,6 +100,23 @@ logic [XLEN-1:0] expected_data [64];
 logic [STRB-1:0] expected_strb [64];
 logic [XLEN-1:0] expected_register [16];
 logic [XLEN-1:0] expected_result [8];
+int              expected_writes;
+
+// debug scripts of the step and MISC-MEM runs
+typedef enum {SCRIPT_STOP, SCRIPT_RESUME, SCRIPT_STEP, SCRIPT_READ_REGISTER, SCRIPT_READ_MEMORY,
+              SCRIPT_WRITE_REGISTER, SCRIPT_RESTART} script_action_t;
+script_action_t  script_action [$];
+logic [31:0]     script_addr [$];
+logic [XLEN-1:0] script_value [$];
+string           script_what [$];
+
+function automatic void script(input script_action_t action, input logic [31:0] addr,
+                               input logic [XLEN-1:0] value, input string what);
+  script_action.push_back(action);
+  script_addr.push_back(addr);
+  script_value.push_back(value);
+  script_what.push_back(what);
+endfunction
 
 `include `BENCH_PROGRAM
 
@@ -130,13 +147,13 @@ function automatic logic [XLEN-1:0] lane_mask(input logic [STRB-1:0] strobe);
 endfunction
 
 function automatic bit write_matches(input int index);
-  return index < EXPECTED_WRITES && bus_req_addr == expected_addr[index] && bus_req_wstrb == expected_strb[index]
+  return index < expected_writes && bus_req_addr == expected_addr[index] && bus_req_wstrb == expected_strb[index]
          && (bus_req_wdata & lane_mask(bus_req_wstrb)) == expected_data[index];
 endfunction
 
 // Once stores have been lost, later data may differ, so only places are compared.
 function automatic bit place_matches(input int index);
-  return index < EXPECTED_WRITES && bus_req_addr == expected_addr[index] && bus_req_wstrb == expected_strb[index];
+  return index < expected_writes && bus_req_addr == expected_addr[index] && bus_req_wstrb == expected_strb[index];
 endfunction
 
 function automatic bit lost_writes_skipped();
@@ -308,6 +325,32 @@ task automatic wait_writes(input int count);
     @(negedge clk_bus);
 endtask
 
+// Every PC that the scripts halt on is above zero, and a PC read while the core runs is
+// answered with zero, so we poll until the answer is not zero. dbg_halted cannot be
+// used after a resume, since it may not have fallen yet when the resume is answered.
+task automatic stop_at(input logic [31:0] pc, input string what);
+  logic [XLEN-1:0] data;
+  int reads = 0;
+  do begin
+    debug(OP_READ_PC, '0, '0, data);
+    reads++;
+    if (reads > 2000)
+      fail($sformatf("%s: core never halted", what));
+  end while (data == '0);
+  if (data !== XLEN'(pc))
+    fail($sformatf("%s: read %h, expected %h", what, data, XLEN'(pc)));
+endtask
+
+task automatic resume_to(input logic [31:0] pc, input string what);
+  expect_debug(OP_RESUME, '0, '0, '0, {what, ", resume answer"});
+  stop_at(pc, what);
+endtask
+
+task automatic step_to(input logic [31:0] pc, input string what);
+  expect_debug(OP_STEP, '0, '0, '0, {what, ", step answer"});
+  expect_debug(OP_READ_PC, '0, '0, XLEN'(pc), what);
+endtask
+
 //----------------------------------------------------------------------------
 // checks after the program has stopped on its ecall
 
@@ -325,10 +368,10 @@ task automatic final_checks();
   expect_debug(OP_READ_PC, '0, '0, XLEN'(FINAL_PC), "final pc");
 
   // Posted stores may still be on their way when the core stops.
-  for (int count = 0; count < 1000 && write_index < EXPECTED_WRITES; count++)
+  for (int count = 0; count < 1000 && write_index < expected_writes; count++)
     @(negedge clk_bus);
-  if (write_index != EXPECTED_WRITES)
-    fail($sformatf("%0d of %0d bus writes seen", write_index, EXPECTED_WRITES));
+  if (write_index != expected_writes)
+    fail($sformatf("%0d of %0d bus writes seen", write_index, expected_writes));
   if (debug_write_pending)
     fail("debug memory write never reached the bus");
 
@@ -554,6 +597,62 @@ task automatic run_reset_dbg();
   final_checks();
 endtask
 
+// script runs on their own programs
+
+task automatic restart_core();
+  @(negedge clk_dbg);
+  rst_core_n = 1'b0;
+  repeat (2) @(negedge clk_dbg);
+  rst_core_n = 1'b1;
+endtask
+
+task automatic end_script();
+  for (int count = 0; count < 1000 && write_index < expected_writes; count++)
+    @(negedge clk_bus);
+  if (write_index != expected_writes)
+    fail($sformatf("%0d of %0d bus writes seen", write_index, expected_writes));
+  if (debug_accepted != debug_answered)
+    fail($sformatf("%0d debug requests but %0d answers", debug_accepted, debug_answered));
+endtask
+
+task automatic run_script();
+  for (int index = 0; index < script_action.size(); index++) begin
+    logic [31:0]     addr = script_addr[index];
+    logic [XLEN-1:0] value = script_value[index];
+    string           what = script_what[index];
+    case (script_action[index])
+      SCRIPT_STOP:           stop_at(addr, what);
+      SCRIPT_RESUME:         resume_to(addr, what);
+      SCRIPT_STEP:           step_to(addr, what);
+      SCRIPT_READ_REGISTER:  expect_debug(OP_READ_REGISTER, addr, '0, value, what);
+      SCRIPT_READ_MEMORY:    expect_debug(OP_READ_MEMORY, addr, '0, value, what);
+      SCRIPT_WRITE_REGISTER: expect_debug(OP_WRITE_REGISTER, addr, value, '0, what);
+      SCRIPT_RESTART:        restart_core();
+    endcase
+  end
+  end_script();
+endtask
+
+task automatic run_step();
+  for (int index = 0; index < MEMORY_WORDS; index++)
+    memory[index] = '0;
+  load_step_program();
+  load_step_expected();
+  load_step_script();
+  start_block();
+  run_script();
+endtask
+
+task automatic run_misc_mem();
+  for (int index = 0; index < MEMORY_WORDS; index++)
+    memory[index] = '0;
+  load_misc_mem_program();
+  expected_writes = 0;
+  load_misc_mem_script();
+  start_block();
+  run_script();
+endtask
+
 initial begin
   void'($value$plusargs("test=%s", test_name));
   void'($value$plusargs("seed=%d", seed));
@@ -570,6 +669,7 @@ initial begin
     memory[index] = '0;
   load_program();
   load_expected();
+  expected_writes = EXPECTED_WRITES;
 
   case (test_name)
     "program":    run_program();
@@ -580,6 +680,8 @@ initial begin
     "reset_bus":  run_reset_bus();
     "reset_bus_stores": run_reset_bus_stores();
     "reset_dbg":  run_reset_dbg();
+    "step":       run_step();
+    "misc_mem":   run_misc_mem();
     default:      fail("unknown test");
   endcase
   $display("BENCH PASS");

@@ -17,7 +17,7 @@ esac
 build=${2:-$root/build/rtl/bench_$config}
 period=${PERIOD_NS:-1.0}
 rtl=${RTL_DIR:-$root/tests/cases/cpu_core/rtl}
-runs=${RUNS:-"+test=program;+test=program +seed=2 +ready=15;+test=mode_bus;+test=debug;+test=reset_core;+test=reset_core +bus_clock;+test=reset_core_debug;+test=reset_bus;+test=reset_bus_stores;+test=reset_dbg"}
+runs=${RUNS:-"+test=program;+test=program +seed=2 +ready=15;+test=mode_bus;+test=debug;+test=reset_core;+test=reset_core +bus_clock;+test=reset_core_debug;+test=reset_bus;+test=reset_bus_stores;+test=reset_dbg;+test=step;+test=step +seed=3 +ready=20;+test=step +bus_clock;+test=misc_mem"}
 
 mkdir -p "$build"
 verilator --binary --timing --assert -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
