@@ -5,11 +5,12 @@ CI_BUILD := build/ci
 CI_RESULTS := $(CI_BUILD)/steps
 
 # Cores
-# CI gets the whole machine. The flow runs beside the unit tests, and the two passes, the judge on the
-# start and the fault checks share the cores after it.
+# CI gets the whole machine. The flow runs beside the unit tests and the testbench, and the two passes, the
+# judge on the start and the fault checks share the cores after it.
 CI_JOBS ?= 10
 CI_FLOW_CORES ?= 12
 CI_TINY_CORES ?= 4
+CI_BENCH_JOBS ?= 2
 CI_UNIT_WORKERS ?= 6
 CI_JUDGE_CORES ?= 4
 CI_FAULT_JOBS ?= 3
@@ -59,7 +60,7 @@ cpu_core-small-judge-start:
 # CI steps
 # Each step records its result and time in $(CI_RESULTS) and never stops make, so that independent
 # steps still run. A step whose prerequisite did not pass fails without running.
-CI_STEPS := tools tiny unit flow spef judge-start pass1 pass2 changes coverage judge null judge-null bars faults
+CI_STEPS := tools tiny unit bench flow spef judge-start pass1 pass2 changes coverage judge null judge-null bars faults
 CI_KNOWN_MISSES := tests/ci_known_misses.tsv
 .PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
 
@@ -83,7 +84,7 @@ echo "ci: $(1) $$result after $$seconds s"; \
 if [ $$result = fail ]; then sed 's/^/ci: $(1): /' $(CI_RESULTS)/$(1).log | tail -40; fi
 endef
 
-ci_tools = for tool in openroad sta yosys signoff klayout tclsh git cmp timeout; do \
+ci_tools = for tool in openroad sta yosys signoff klayout verilator tclsh git cmp timeout; do \
         command -v $$tool > /dev/null || { echo "$$tool: not on PATH"; exit 1; }; done; \
     test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME does not hold the asap7 platform"; exit 1; }; \
     $(PYTHON) -c 'import numpy, pytest, xdist, klayout.db'
@@ -102,6 +103,16 @@ ci_make = env MAKEFLAGS= $(MAKE) --no-print-directory
 # edits of its own besides its two routing rounds.
 ci_tiny = timeout 10m $(ci_make) tiny TINY_CORES=$(CI_TINY_CORES)
 ci_unit = timeout 15m $(PYTHON) -m pytest tests/unit -q -p no:cacheprovider -n $(CI_UNIT_WORKERS) --dist loadgroup
+# The three testbench configurations build side by side, since the Verilator builds take most of the time.
+ci_bench = timeout 6m sh -c 'pids=; \
+    for config in full xlen32 small; do \
+        mkdir -p $(CI_BUILD)/bench_$$config; \
+        JOBS=$(CI_BENCH_JOBS) sh tests/cases/cpu_core/bench/run_bench.sh $$config $(CI_BUILD)/bench_$$config \
+            > $(CI_BUILD)/bench_$$config/runs.log 2>&1 & pids="$$pids $$!"; \
+    done; \
+    status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+    for config in full xlen32 small; do sed "s/^/$$config: /" $(CI_BUILD)/bench_$$config/runs.log; done; \
+    exit $$status'
 ci_flow = timeout 50m $(ci_make) cpu_core-small CPU_CORE_SMALL_CORES=$(CI_FLOW_CORES)
 ci_spef = timeout 2m $(ci_make) cpu_core-small-spef
 ci_pass = timeout 85m $(ci_make) cpu_core-small-pass PASS=$(CI_BUILD)/$(1)
@@ -127,6 +138,9 @@ ci-tiny: ci-tools
 
 ci-unit: ci-tiny
 	$(call ci_step,unit,tiny,$(ci_unit))
+
+ci-bench: ci-tools
+	$(call ci_step,bench,tools,$(ci_bench))
 
 ci-flow: ci-tools
 	$(call ci_step,flow,tools,$(ci_flow))

@@ -281,7 +281,8 @@ task automatic debug_send(input logic [2:0] op, input logic [31:0] addr, input l
   dbg_req_wdata = wdata;
   while (!dbg_req_ready) begin
     @(negedge clk_dbg);
-    if (++wait_cycles > 20000)
+    wait_cycles++;
+    if (wait_cycles > 20000)
       fail("debug request never taken");
   end
   debug_accepted++;
@@ -293,7 +294,8 @@ task automatic debug_receive(output logic [XLEN-1:0] data);
   int wait_cycles = 0;
   while (!dbg_rsp_valid) begin
     @(negedge clk_dbg);
-    if (++wait_cycles > 20000)
+    wait_cycles++;
+    if (wait_cycles > 20000)
       fail("debug answer never came");
   end
   data = dbg_rsp_data;

@@ -54,6 +54,7 @@ cells, `doc/cpu_core.rst`) and on the tiny fixture:
 | step | what it does |
 |---|---|
 | tiny, unit | builds the tiny fixture, then runs the unit tests on parallel workers (`pytest -n 6 --dist loadgroup`) |
+| bench | every testbench run in the full, xlen32 and small configurations, whose Verilator builds run side by side (`tests/cases/cpu_core/bench/run_bench.sh`) |
 | flow, spef | the stock flow on the reduced core, and its parasitics |
 | judge-start | the judge's timing, layout and equivalence checks on the start |
 | pass1, pass2, changes | two passes, whose change lists and reports must be equal byte for byte |
