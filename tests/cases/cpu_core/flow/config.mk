@@ -5,7 +5,9 @@ export DESIGN_NICKNAME ?= cpu_core
 
 include $(dir $(DESIGN_CONFIG))common.mk
 
-export CORE_UTILIZATION ?= 58
+# Floorplan
+# The SRAMs count in the flow's utilization. Repair and the tree add about 1%, so the layout ends near 65%.
+export CORE_UTILIZATION ?= 64
 export PLACE_DENSITY ?= 0.66
 
 # Setup margin
