@@ -202,7 +202,11 @@ Each reset pin passes two flops on its own domain's clock, so the domain enters 
 at the second rising edge of its clock after the pin falls and leaves it at the second
 rising edge after the pin rises (a third, where the pin changes close to an edge). A
 reset must therefore be held for at least two cycles of its own clock while that clock
-runs. At power-up the three resets are asserted together. Every flop clear in the
+runs, and a port follows its own domain's reset from that second edge on. At power-up
+the three resets must be asserted together for at least 20 cycles of the slowest clock,
+with every clock running, so that the reset handshakes settle from whatever state their
+flops power up in. Until each clock has run two edges into the reset, the outputs are
+undefined. Every flop clear in the
 block comes from a flop on the clock of the flops that it clears, so no reset lands at
 an arbitrary phase of a clock that keeps running.
 

@@ -411,7 +411,7 @@ task automatic start_block();
   rst_core_n = 1'b0;
   rst_bus_n  = 1'b0;
   rst_dbg_n  = 1'b0;
-  repeat (4) @(negedge clk_dbg);
+  repeat (20) @(negedge clk_dbg);
   rst_bus_n  = 1'b1;
   rst_dbg_n  = 1'b1;
   repeat (2) @(negedge clk_bus);

@@ -20,6 +20,7 @@ module link_reset (
 
   main_state_t main_state, main_next;
   far_state_t  far_state, far_next;
+  logic        main_cleared;
   logic        request;
   logic        acknowledge;
   logic        need;
@@ -42,19 +43,23 @@ module link_reset (
   );
 
   // main side
-  // The state flops have no reset of their own, since they carry the reset across. An unknown
-  // state after power-up falls into MAIN_DOWN, which takes the link down.
+  // The state flops have no reset of their own, since they carry the reset across, so they power up
+  // in any state. main_cleared records that this end was cleared after the last main reset, and the
+  // link comes up only with it, so that a state from power-up never brings up an end that was not
+  // cleared.
   always_comb
     case (main_state)
       MAIN_UP:    main_next = (!main_rst_n || need_main) ? MAIN_DOWN : MAIN_UP;
       MAIN_DOWN:  main_next = acknowledge_main ? MAIN_CLEAR : MAIN_DOWN;
       MAIN_CLEAR: main_next = (main_rst_n && !need_main) ? MAIN_WAIT : MAIN_CLEAR;
-      MAIN_WAIT:  main_next = acknowledge_main ? MAIN_WAIT : (main_rst_n && !need_main) ? MAIN_UP : MAIN_DOWN;
+      MAIN_WAIT:  main_next = acknowledge_main ? MAIN_WAIT
+                              : (main_rst_n && !need_main && main_cleared) ? MAIN_UP : MAIN_DOWN;
       default:    main_next = MAIN_DOWN;
     endcase
 
   always_ff @(posedge main_clk) begin
     main_state   <= main_next;
+    main_cleared <= main_rst_n && (main_state == MAIN_CLEAR || main_state == MAIN_WAIT && main_cleared);
     request      <= main_next == MAIN_DOWN || main_next == MAIN_CLEAR;
     main_clear_n <= main_next != MAIN_CLEAR;
   end
@@ -63,6 +68,8 @@ module link_reset (
 
   // far side
   // need holds a far reset until the main side has answered it with a request, however short it was.
+  // It also keeps a state from power-up from bringing this end up before it has been cleared, since
+  // a request always passes through FAR_CLEAR.
   always_comb
     case (far_state)
       FAR_UP:    far_next = request_far ? FAR_DOWN : FAR_UP;
