@@ -379,4 +379,20 @@ old value back before it resumes.
 
 Every run also checks that no port takes a transfer while its domain is in reset and
 that every debug request gets exactly one answer, and the stability assertions are
-checked in every run.
+checked in every run. The port checks allow each reset the latency that Resets gives.
+
+``bench/run_bench.sh link`` runs ``link_reset_tb.sv``, a bench of one reset handshake
+with its two reset synchronizers alone. Each of its 40 runs (``+seed=1`` to ``+seed=40``)
+starts every flop at a random value, as at power-up, picks both clock periods between
+1 and 6 ns with random phases, holds both resets for the power-up time of Resets, and
+then applies 300 resets of one side, of the other or of both, some of them while the
+link is still coming up. It checks that the core end clears only while the far end is
+cleared, that neither end is up while cleared, that each end stops a cycle before its
+clear and comes up a cycle after it, that an end comes up only after a clear that
+followed its domain's last reset (and, for the far end, the last core reset), and that
+the link is up again within ten cycles of each clock after the last release.
+
+``make cpu_core-reset-check`` (``tools/reset_clear_check.py``) checks the structure
+that Resets relies on. It reads each size of the block with Yosys and traces the
+asynchronous clear or set of every flop back through logic and through other flops'
+clears, and it fails if a reset pin, or a flop on another clock, reaches one.

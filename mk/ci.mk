@@ -106,13 +106,13 @@ ci_unit = timeout 15m $(PYTHON) -m pytest tests/unit -q -p no:cacheprovider -n $
 ci_resets = timeout 2m $(ci_make) cpu_core-reset-check
 # The three testbench configurations build side by side, since the Verilator builds take most of the time.
 ci_bench = timeout 6m sh -c 'pids=; \
-    for config in full xlen32 small; do \
+    for config in full xlen32 small link; do \
         mkdir -p $(CI_BUILD)/bench_$$config; \
         JOBS=$(CI_BENCH_JOBS) sh tests/cases/cpu_core/bench/run_bench.sh $$config $(CI_BUILD)/bench_$$config \
             > $(CI_BUILD)/bench_$$config/runs.log 2>&1 & pids="$$pids $$!"; \
     done; \
     status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-    for config in full xlen32 small; do sed "s/^/$$config: /" $(CI_BUILD)/bench_$$config/runs.log; done; \
+    for config in full xlen32 small link; do sed "s/^/$$config: /" $(CI_BUILD)/bench_$$config/runs.log; done; \
     exit $$status'
 ci_flow = timeout 50m $(ci_make) cpu_core-small CPU_CORE_SMALL_CORES=$(CI_FLOW_CORES)
 ci_spef = timeout 2m $(ci_make) cpu_core-small-spef

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build and run every testbench run of one configuration with Verilator.
-# Usage: run_bench.sh [full|xlen32|small] [build folder]
+# Usage: run_bench.sh [full|xlen32|small|link] [build folder]
 # RTL_DIR points the build at another copy of the RTL (for planted faults), RUNS at a
 # subset of the runs, and JOBS sets the build's parallel jobs.
 set -eu
@@ -12,15 +12,23 @@ case "$config" in
   full)   top=cpu_core_tb ;;
   xlen32) top=cpu_core_xlen32_tb ;;
   small)  top=cpu_core_small_tb ;;
+  link)   top=link_reset_tb ;;
   *)      echo "unknown configuration $config" >&2; exit 2 ;;
 esac
 build=${2:-$root/build/rtl/bench_$config}
 period=${PERIOD_NS:-1.0}
 rtl=${RTL_DIR:-$root/tests/cases/cpu_core/rtl}
-runs=${RUNS:-"+test=program;+test=program +seed=2 +ready=15;+test=mode_bus;+test=debug;+test=reset_core;+test=reset_core +bus_clock;+test=reset_core_debug;+test=reset_bus;+test=reset_bus_stores;+test=reset_dbg;+test=step;+test=step +seed=3 +ready=20;+test=step +bus_clock;+test=misc_mem"}
+# The link bench starts every flop at a random value, as at power-up, and runs one seed per run.
+initial=
+if [ "$config" = link ]; then
+  initial="--x-initial unique"
+  link_runs=$(seq 1 40 | sed 's/.*/+seed=& +verilator+rand+reset+2 +verilator+seed+&/' | paste -sd';')
+fi
+runs=${RUNS:-${link_runs:-"+test=program;+test=program +seed=2 +ready=15;+test=mode_bus;+test=debug;+test=reset_core;+test=reset_core +bus_clock;+test=reset_core_debug;+test=reset_bus;+test=reset_bus_stores;+test=reset_dbg;+test=step;+test=step +seed=3 +ready=20;+test=step +bus_clock;+test=misc_mem"}}
 
 mkdir -p "$build"
-verilator --binary --timing --assert -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
+# shellcheck disable=SC2086
+verilator --binary --timing --assert $initial -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module "$top" -Mdir "$build/obj" -o "$top" \
   -I"$here" "$rtl"/*.sv "$root"/tests/cases/cpu_core/models/*.sv \
   "$here/$top.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
