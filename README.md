@@ -55,7 +55,7 @@ cells, `doc/cpu_core.rst`) and on the tiny fixture:
 |---|---|
 | tiny, unit | builds the tiny fixture, then runs the unit tests on parallel workers (`pytest -n 6 --dist loadgroup`) |
 | resets | `make cpu_core-reset-check`: in both cpu_core sizes, no reset pin and no flop on another clock may reach a flop's asynchronous clear or set, through logic or through another flop's clear |
-| bench | every testbench run in the full, xlen32 and small configurations, whose Verilator builds run side by side (`tests/cases/cpu_core/bench/run_bench.sh`) |
+| bench | every testbench run in the full, xlen32 and small configurations and the 40 seeds of the link bench, whose Verilator builds run side by side (`tests/cases/cpu_core/bench/run_bench.sh`) |
 | flow, spef | the stock flow on the reduced core, and its parasitics |
 | judge-start | the judge's timing, layout and equivalence checks on the start |
 | pass1, pass2, changes | two passes, whose change lists and reports must be equal byte for byte |
@@ -142,9 +142,12 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   The start that CI builds at 1000 ps has SS setup WNS +84.4 ps (8.4%, inside the window), FF hold WNS +12.4 ps,
   and the judge passes its 15 timing, layout and equivalence checks and, run once, its five logic checks
   (`runs/cpu_core_small/ci_start.md`).
-- The testbench runs all ten runs in three configurations (full, the 32-bit datapath with the multiplier, and the
-  reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core), and each new check was
-  seen to fail on a broken copy (commit 6115e01).
+- The testbench's 14 runs pass in three configurations (full, the 32-bit datapath with the multiplier, and the
+  reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core). The step and MISC-MEM runs
+  failed on the RTL of the old baseline in every configuration, as did `make cpu_core-reset-check` with 30
+  offences (`runs/cpu_core/rtl_mends.md`); both pass on the mended RTL, and CI runs both. The link bench of one
+  reset handshake passes its 40 seeds from random power-up values (1,000 by hand) and failed 23 of them on a link
+  that leaves MAIN_WAIT too early.
 - CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 82adf69, from an empty
   build folder on a replaced machine, passed every step in 50 minutes (`runs/ci/rehearsal.md`). Both passes kept
   their routed edits after two own null edits each (7 downsizes, 32 flavor steps with a downsize, 22 removals),
@@ -185,6 +188,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 
 | item | state and reason |
 |---|---|
+| reduced block utilization | the reduced block for CI is placed at a CORE_UTILIZATION of 55, not at the 65% of the full block; it serves CI only and its figures are not release figures |
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds now, nor on its pass outputs. They passed on the output of the earlier reduced pass6 (`runs/cpu_core/decks.md`). The ASAP7 DRC samples 36 windows and LVS extracts no devices |
@@ -198,6 +202,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 | post-route flavor restores | a pin over its limit on a net with flavor edits alone gets every flavor edit on the net back, the loads' included, where the driver's alone may do. A restore that would leave an endpoint exactly at its start slack is refused, and the pin then counts as unresolved. The final flavor round may take a restored cell's flavor step again, since nothing marks it |
 | trims per endpoint | the limit of three trims counts per endpoint, scene and round. An endpoint broken at several scenes, or again after its third trim, can take more, and the whole batch is taken back when no move is linked to what broke |
 | admission estimate for removals | the decision estimate of a removal's merged net still reads short of the worker's timing (about 230 ps by a hand reckoning against the worker's 346 ps at the worst full-size pin, `runs/cpu_core/merged_net.md`), so such removals are admitted and then trimmed. The resistance of a net's path is taken as 2T/C, which lay between 0.49 and 1.99 times the extracted figure |
+| cpu_core resets | a domain enters reset at the second edge of its own clock after its pin falls, so its ports take transfers for up to two edges after the pin, and at power-up the outputs are undefined until each clock has run two edges into the reset; the three resets must then be held together for 20 cycles of the slowest clock so that the reset handshakes settle from their power-up values (`doc/cpu_core.rst`, Resets). This was found by a review from power-up states. The workload benches start every flop at 0 and do not see the first two edges; the link bench starts at random values, but a link without its power-up guard (`main_cleared`) passes it too. A bounded check of the bus crossing from any power-up state with that reset is recorded in `runs/cpu_core/rtl_mends.md` |
 | cpu_core behaviour | a bus reset drops up to the request FIFO's depth plus one queued stores (five in the full block, three in the reduced). The bench resets the bus three bus cycles after the first write, so only two stores are queued there and a deeper FIFO than the configuration's would not be caught; the reduced testbench states NREG and the FIFO depth by hand |
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
