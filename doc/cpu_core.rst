@@ -371,6 +371,12 @@ plusargs                              what the run checks
 ``+test=step +bus_clock``             the same in mode bus
 ``+test=misc_mem``                    the MISC-MEM program: every encoding other than
                                       ``FENCE`` halts the core on it, and ``FENCE`` is a no-op
+``+test=reset_random +seed=N``        24 resets of one domain at a time at random times, with
+                                      bus stalls and debug traffic, over random clock periods
+                                      and phases, then a last core reset after which the
+                                      workload must run as in ``+test=program``; the bench
+                                      runs seeds 1 and 2, seed 3 with ``+bus_fast``, seed 4
+                                      with ``+bus_clock`` and seed 5 with ``+resets=64``
 ===================================== ========================================================
 
 The debug run writes and reads back register ``x14``. In small that register is
@@ -380,6 +386,36 @@ old value back before it resumes.
 Every run also checks that no port takes a transfer while its domain is in reset and
 that every debug request gets exactly one answer, and the stability assertions are
 checked in every run. The port checks allow each reset the latency that Resets gives.
+
+The random reset run takes its clocks from the seed: a bus period of 1.3 to 3.7 core
+periods (0.3 to 0.77 with ``+bus_fast``), a debug period of 2 to 6 core periods, and a
+random first edge for each clock. ``+bus_ratio`` and ``+dbg_ratio`` fix the ratios. After
+the power-up reset of Resets, each reset lasts two to forty cycles of its own clock
+(``+shortest_reset`` sets the lower end). It comes after a random wait, which in three
+cases of four ends shortly after a bus write, the last beat of a line or a debug request
+being offered. A debugger model sends one request at a time (halt, resume, read PC, read
+register, read memory and write memory to four scratch words) and holds it until it is
+taken. The run checks:
+
+- every bus write is one of the program's, in its order, with the losses that a bus
+  reset allows and the drain of the old run after a core reset, or one of the
+  debugger's writes, at most once.
+- every request taken gets exactly one answer unless the debug domain enters reset
+  first, and the answer is zero, or while the core is halted the right code word, a PC
+  that holds still, and registers that hold still.
+- a core found halted without a halt request stands at the workload's end, the core
+  runs after a core reset, and a core halted by the debugger stays halted through a
+  debug reset.
+- no bus request is raised and no debug request is taken once a domain's own reset has
+  reached its port, or once a core reset has reached the bus or debug side (after three
+  edges of the core clock and three of the port's clock, ``+reach`` sets the count), and
+  a running core keeps using the bus.
+- with a four-state simulator, no control output is unknown after the first release,
+  and no answer is unknown except a read of a register not yet written.
+
+The memory model is reset with the bus reset pin, so a write that the block puts out in
+the two cycles before its own bus reset takes hold is lost, and the run treats it as a
+lost store. ``+trace`` prints every bus write and debug answer with the checker's state.
 
 ``bench/run_bench.sh link`` runs ``link_reset_tb.sv``, a bench of one reset handshake
 with its two reset synchronizers alone. Each of its 40 runs (``+seed=1`` to ``+seed=40``)
