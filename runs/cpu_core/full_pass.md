@@ -1,6 +1,6 @@
 # First full-size pass on the frozen baseline (run full-s3)
 
-The pass ran `make cpu_core-full-pass` on the frozen baseline (run s10, `runs/cpu_core/baseline.md`) with
+The pass ran `make cpu_core-full-pass` on the frozen baseline (run s10, `runs/cpu_core/baseline_s10.md`) with
 `tests/cases/cpu_core/strathspey_full.toml` (8 router threads, 15 rounds, two routing rounds allowed). Its Python
 was that of commit 706574b. Its routing round sourced `eco.tcl` from the checkout at the time, which by then held
 commit eaca03a (flavor swaps made in place), so the round ran with that change.

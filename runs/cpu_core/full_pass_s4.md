@@ -1,6 +1,6 @@
 # Second full-size pass on the frozen baseline (run full-s4)
 
-The pass ran `make cpu_core-full-pass` on the rebuilt baseline (identical to run s10, `runs/cpu_core/baseline.md`)
+The pass ran `make cpu_core-full-pass` on the rebuilt baseline (identical to run s10, `runs/cpu_core/baseline_s10.md`)
 with the code of commit 2401dd2 and `tests/cases/cpu_core/strathspey_full.toml` (8 router threads, 15 rounds, two
 routing rounds, `merged_limit` 0.10). It shared the machine with a CI rehearsal until 15:11 and with the judge
 and survey on the start until about 15:30. Against the first pass (`runs/cpu_core/full_pass.md`, run full-s3) it has the

@@ -1,5 +1,8 @@
 # Release 1.0 on the full-size core
 
+These runs were made on the baseline of run s10 (`runs/cpu_core/baseline_s10.md`), which has since been replaced.
+The release chain on the present baseline is recorded in `runs/cpu_core/release_65.md`.
+
 Release 1.0 is the first full-size pass that keeps the downsizes and buffer removals that survived routing, judged in
 fresh processes. The whole chain, `make cpu_core-release`, ran twice from a clean clone and an empty build folder on
 this 15-core, 47 GB machine:

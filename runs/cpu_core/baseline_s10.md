@@ -1,4 +1,8 @@
-# cpu_core baseline (frozen)
+# cpu_core baseline of run s10 (58.6% utilization, replaced)
+
+This baseline was frozen for release 1.0 and replaced by the baseline of `runs/cpu_core/baseline.md`, built from the
+mended RTL at about 65% utilization. Its RTL had the three faults of `runs/cpu_core/rtl_mends.md`, and it was placed
+at a CORE_UTILIZATION of 58 (58.6% of the core with the SRAMs counted, 47.7% of the area that they leave).
 
 The baseline is run s10: the full-size cpu_core through the stock ORFS flow for ASAP7 at a core period of 1650 ps,
 with the sources and flow settings of commit 47ddee1 (`tests/cases/cpu_core/{rtl,sdc,models,flow}`,
@@ -76,9 +80,9 @@ The same survey compared the workers' start timing with the judge's, endpoint by
 setup and 5,779 hold endpoints matched, none was timed by one side only, and the largest difference was 0.0005 ps,
 the judge's print resolution. The basis of `m_timer` is therefore 1 ps, which is the configured value.
 
-![baseline placement](baseline_placement.png)
+![baseline placement](baseline_s10_placement.png)
 
-`baseline_placement.png` (`python3 -m strathspey.picture`): L cells orange (10,171), R blue (28,424), SL red
+`baseline_s10_placement.png` (`python3 -m strathspey.picture`): L cells orange (10,171), R blue (28,424), SL red
 (3,577), the 12 SRAMs dark grey, fill and taps light grey.
 
 ## Rebuild on a replaced machine
