@@ -98,7 +98,7 @@ and the specification. A row stays open until the test or run that covers it exi
      - medium
      - The headroom is ``f >= 0.11 / S`` for a share S of leakage in SL. The baseline record gives the flavor mix,
        the slack histogram and the leakage that the floors allow to be saved, before the tool is tuned.
-     - the baseline record of the core, ``runs/cpu_core/baseline.md``: SL carries 62.9% of standard-cell leakage, and
+     - the baseline record of the core, ``runs/cpu_core/baseline_s10.md``: SL carries 62.9% of standard-cell leakage, and
        one flavor step that fits alone on 9,435 cells would save 75.9% (done)
    * - R11
      - The reduced stock flow, a pass with routing, the judge and three planted faults that each rebuilt came to 22
