@@ -37,9 +37,9 @@ The commands run from the repository's root, or from any folder with `PYTHONPATH
 `tests/cases/cpu_core/strathspey_full.toml` and `strathspey_small.toml` configure the two CPU core starts.
 
 Full-size results are rebuilt from a clean checkout with `make cpu_core-release`: the baseline flow
-(`make cpu_core-full`, 48 minutes on 8 cores in run full-s7), its parasitics, the judge on it, the survey, a pass,
-the null-edit reroute, the judge on both and the four bars, 2 hours 12 minutes in all on this machine
-(`runs/cpu_core/release.md`). Each step is also a target of its own (`mk/cpu_core.mk`), and
+(`make cpu_core-full`, 2 hours 7 minutes on 8 cores in run release-65 beside a CI rehearsal, 48 minutes for the
+earlier layout on a quiet machine), its parasitics, the judge on it, the survey, a pass, the null-edit reroute, the
+judge on both and the four bars (`runs/cpu_core/release_65.md`). Each step is also a target of its own (`mk/cpu_core.mk`), and
 `build/cpu_core/release_times.log` gives each step's start.
 
 ## Testing
@@ -100,10 +100,15 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 
 ### Met
 
-- The full-size cpu_core baseline is frozen (`runs/cpu_core/baseline.md`, run s10, sources of commit 47ddee1).
-  The judge passes all 19 timing, layout and logic checks it ran (run cpu_core-start), with slow-corner setup WNS
-  +110.7 ps (6.7% of 1650 ps, inside the 5 to 10% window), FF hold WNS +16.6 ps, no slew or capacitance
-  violation, 42,172 standard cells, standard-cell leakage 89.0 uW at TT and standard-cell area 5530.9 um².
+- The full-size cpu_core baseline is frozen (`runs/cpu_core/baseline.md`, run release-65, sources of commit
+  7bcb7f4): the mended RTL at **65.4% utilization** (the judge's figure; 64.7% by the cells' and SRAMs' areas over
+  the core's 13,316.7 um²). The judge passed 20 of its 21 timing, layout, logic and deck checks (run cpu_core-start)
+  and crossings alone after two stale names left its list (run cpu_core-start-crossings), with slow-corner setup
+  WNS +138.5 ps (8.4% of 1650 ps, inside the 5 to 10% window), FF hold WNS +8.2 ps, no slew or capacitance
+  violation, 43,284 cells after synthesis, standard-cell leakage 71,137.5 nW at TT and standard-cell area
+  5,566.6 um². The flow has no ECO or metal patch for this layout or the one it replaced.
+- The earlier baseline of run s10 (58.6% utilization, RTL before the mends, `runs/cpu_core/baseline_s10.md`) is
+  replaced. The runs below that name s10, full-s4, full-s6 or full-s7 were made on it.
 - A full-size pass ran end to end on the baseline (run full-s4, code of commit 2401dd2, 172 minutes,
   `runs/cpu_core/full_pass_s4.md`). After two routing rounds its post-route check fell back to flavor moves alone,
   and the judge passed all 19 timing, layout and logic checks on the output (run cpu_core-output). `strathspey
@@ -111,9 +116,9 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   at TT from 89,002.8 to 47,023.8 nW (-47.2%), setup WNS and TNS no worse in any scene beyond the null-edit spread
   (func/SS +0.41 ps, bus -0.03 ps at most), no hold, slew or capacitance violation, area unchanged at 5,530.9 um².
   Its change list replays to the same netlist in 4 minutes.
-- The baseline rebuilt on a replaced machine is identical to run s10 (database and netlists, same SHA-256), and the
-  judge and the survey repeat its figures (`runs/cpu_core/baseline.md`).
-- The timer margin's basis is measured on the baseline: the workers and the judge agree to 0.0005 ps on 5,800
+- The s10 baseline rebuilt on a replaced machine was identical to run s10 (database and netlists, same SHA-256),
+  and the judge and the survey repeated its figures (`runs/cpu_core/baseline_s10.md`).
+- The timer margin's basis was measured on the s10 baseline: the workers and the judge agreed to 0.0005 ps on 5,800
   setup and 5,779 hold endpoints in each of the six scenes, so 1 ps stands (`survey --judge`, same record).
 - On the earlier reduced core (16,733 cells, 1000 ps, before commit 00496e4) a pass ran end to end with one routing round and a clean fresh
   verification, and the judge passed every timing, layout and equivalence check on its output (run
