@@ -64,9 +64,17 @@ request, since a request taken before a core reset reaches the debug port is now
 pass in the full, xlen32 and small configurations. The link bench (`run_bench.sh link`, random power-up values,
 random clock periods from 1 to 6 ns, 300 resets a seed) passes 40 seeds in CI and passed 1,000 seeds by hand; a
 link whose core end leaves MAIN_WAIT without the far acknowledge falling fails 23 of the 40, while a link without
-the power-up guard passes all 40. A bounded model check of the bus crossing (link, both FIFOs, synchronizers that
-may resolve a cycle late) from a clean start found no failure to step 45 in the review; from any power-up state it
-needs the 20-cycle power-up reset, and that run is recorded below when it ends.
+the power-up guard passes all 40.
+
+A bounded model check of the bus crossing (SymbiYosys with Yices: the link, both FIFOs, synchronizers that may
+resolve a cycle late, free clocks and free resets of at least two cycles, every flop at any power-up value) asserts
+that each side pops only words pushed since the last clears and that the clears come in order. Its harness was
+written for the review and is not committed. From a clean start it found no failure to step 45. From any power-up
+state with both resets held for two edges, it failed at step 13 on the first link and at step 13 on the mended one;
+with both held for 8 edges of each clock it failed at step 35 on both, the handshake still settling when the resets
+ended. With both held for 20 edges of each clock, as the Resets section now asks, it passed to step 80 on the mended
+link (2 hours 10 minutes). The bound leaves about 40 steps after the release, one handshake and some traffic, so it
+is no proof for longer runs.
 
 Not checked: the port outputs during the first two edges of a reset (zero-delay Verilator starts every flop at 0 in
 the workload benches), and the spread of a same-clock clear over its flops, which rests on the recovery and
