@@ -70,7 +70,7 @@ A bounded model check of the bus crossing (SymbiYosys with Yices: the link, both
 resolve a cycle late, free clocks and free resets of at least two cycles, every flop at any power-up value) asserts
 that each side pops only words pushed since the last clears and that the clears come in order. Its harness was
 written for the review and is not committed. From a clean start it found no failure to step 45. From any power-up
-state with both resets held for two edges, it failed at step 13 on the first link and at step 13 on the mended one;
+state with both resets held for two edges, it failed at step 9 on the first link and at step 13 on the mended one;
 with both held for 8 edges of each clock it failed at step 35 on both, the handshake still settling when the resets
 ended. With both held for 20 edges of each clock, as the Resets section now asks, it passed to step 80 on the mended
 link (2 hours 10 minutes). The bound leaves about 40 steps after the release, one handshake and some traffic, so it
