@@ -76,7 +76,15 @@ counted in CI's closing line. Any other failing step fails CI. Each listed step 
 Figures below come from the runs recorded in `runs/`, made at the commits they name. This README was last
 brought up to date at the commit that contains it.
 
-### Release 1.0
+### The 65% baseline
+
+The full-size baseline was rebuilt from the mended RTL at 65.4% utilization (run release-65, sources of commit
+7bcb7f4, `runs/cpu_core/baseline.md`). Its start is inside the window (setup WNS +138.5 ps at func/SS, 8.4% of 1650
+ps) with standard-cell leakage 71,137.5 nW at TT and 5,566.6 um² of standard cells. The release chain on it
+(`runs/cpu_core/release_65.md`) had not finished when this README was last brought up to date (PASS_STATE), so the
+four bars are not yet shown on this layout. The figures of release 1.0 below are those of the replaced layout.
+
+### Release 1.0 (on the replaced baseline of run s10)
 
 Release 1.0 is commit 9a65136 (version 1.0 in `pyproject.toml`). `make cpu_core-release` ran at that commit from
 a clean clone and an empty build folder in 2 hours 17 minutes (run release-1.0): the flow 50 minutes, the pass 66
@@ -141,12 +149,12 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   and compare found all four bars met with leakage -37.8% (`runs/cpu_core_small/incremental_route.md`, commit
   eaca03a).
 - The reduced core for CI is the same RTL with new parameter values (`doc/cpu_core.rst`): no multiplier, four
-  registers and a two-entry request FIFO, about 9,900 cells after synthesis and 10,283 in the layout, with both
-  caches and their four SRAMs, both clock modes, the three clocks and every crossing. The full configuration
-  still synthesizes to the frozen netlist byte for byte (SHA-256 e3aaa0ad..., `runs/cpu_core/synthesis_check.md`).
-  The start that CI builds at 1000 ps has SS setup WNS +84.4 ps (8.4%, inside the window), FF hold WNS +12.4 ps,
-  and the judge passes its 15 timing, layout and equivalence checks and, run once, its five logic checks
-  (`runs/cpu_core_small/ci_start.md`).
+  registers and a two-entry request FIFO, about 10,000 cells after synthesis and 10,292 in the layout, with both
+  caches and their four SRAMs, both clock modes, the three clocks and every crossing. The start that CI builds at
+  1000 ps from the mended RTL has SS setup WNS +70.7 ps (7.1%, inside the window), FF hold WNS +13.9 ps, standard-cell
+  leakage 19,146 nW at TT and 1,393.6 um², and the judge passes its 15 timing, layout and equivalence checks (CI
+  rehearsal at commit cc11f49). Run once by hand on a build of the same RTL, the judge's logic checks, crossings
+  among them, passed as well.
 - The testbench's 19 runs pass in three configurations (full, the 32-bit datapath with the multiplier, and the
   reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core). The step and MISC-MEM runs
   failed on the RTL of the old baseline in every configuration, as did `make cpu_core-reset-check` with 30
@@ -161,7 +169,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   their routed edits after two own null edits each (7 downsizes, 32 flavor steps with a downsize, 22 removals),
   gave the same change list and report byte for byte, and compare found all four bars met with standard-cell
   leakage at TT from 16,695.4 to 11,065.8 nW (-33.7%) and area from 1,378.35 to 1,375.19 um².
-- Unit tests: 921 pass on six workers in about three minutes (commit a3cfbf1), among them the
+- Unit tests: 933 pass on six workers in 11 minutes beside a full-size flow (CI rehearsal at commit cc11f49), among them the
   tiny pass of the user guide end to end and the tests named in `doc/design_review.rst`; no test is marked as an
   expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
@@ -196,6 +204,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 
 | item | state and reason |
 |---|---|
+| release chain on the 65% baseline | not finished in this session: the flow took 2 hours 7 minutes on a machine shared with two CI rehearsals and a model check, and the pass (PASS_STATE) could not be followed by the null edit, the judges on the output and the null edit, and the bars before the work had to land. The four bars are therefore not shown on the new layout; the last shown are release 1.0's on the replaced one |
 | reduced block utilization | the reduced block for CI is placed at a CORE_UTILIZATION of 55, not at the 65% of the full block; it serves CI only and its figures are not release figures |
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
