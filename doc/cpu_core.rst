@@ -99,7 +99,7 @@ The SRAMs fix ``SETS * LINE_WORDS`` at 256. The full block has 12 SRAMs and the
 reduced one 4. The reduced block keeps the 32-bit datapath, both caches with their
 SRAMs, the three clocks with every crossing and both clocking modes, and leaves out
 the multiplier, most registers and half the request FIFO. It synthesizes to about
-9,900 cells against 42,700 for the full block. Its programs can use ``x0`` to
+10,000 cells against 43,300 for the full block. Its programs can use ``x0`` to
 ``x3`` only.
 
 Ports

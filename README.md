@@ -153,7 +153,8 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   caches and their four SRAMs, both clock modes, the three clocks and every crossing. The start that CI builds at
   1000 ps from the mended RTL has SS setup WNS +70.7 ps (7.1%, inside the window), FF hold WNS +13.9 ps, standard-cell
   leakage 19,146 nW at TT and 1,393.6 um², and the judge passes its 15 timing, layout and equivalence checks (CI
-  rehearsal at commit cc11f49). Run once by hand on a build of the same RTL, the judge's logic checks, crossings
+  rehearsal at commit cc11f49). Run once by hand on a build of the first mended RTL (commit 86dbcbd, before the
+  link's power-up guard and the slew margin), the judge's logic checks, crossings
   among them, passed as well.
 - The testbench's 19 runs pass in three configurations (full, the 32-bit datapath with the multiplier, and the
   reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core). The step and MISC-MEM runs
