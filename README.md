@@ -165,16 +165,17 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   random clock periods and phases with bus stalls and debug traffic (`+test=reset_random`); by hand they passed
   800 seeds a configuration on the mended RTL, and they caught planted faults that delay the request FIFO's valid
   or `dbg_req_ready` by 300 ps in 9 and 8 of 200 seeds.
-- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 82adf69, from an empty
-  build folder on a replaced machine, passed every step in 50 minutes (`runs/ci/rehearsal.md`). Both passes kept
-  their routed edits after two own null edits each (7 downsizes, 32 flavor steps with a downsize, 22 removals),
-  gave the same change list and report byte for byte, and compare found all four bars met with standard-cell
-  leakage at TT from 16,695.4 to 11,065.8 nW (-33.7%) and area from 1,378.35 to 1,375.19 um².
+- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit cc11f49, from an empty
+  build folder, passed all 17 steps in 89 minutes beside the full-size release chain (`runs/ci/rehearsal.md`).
+  Both passes kept their routed edits after one routing round and one own null edit (18 downsizes, 42 flavor
+  steps with a downsize, 13 removals), gave the same change list and report byte for byte, and compare found all
+  four bars met with standard-cell leakage at TT from 19,146 to 11,998.5 nW (-37.3%) and area from 1,393.6 to
+  1,389.9 um².
 - Unit tests: 933 pass on six workers in 11 minutes beside a full-size flow (CI rehearsal at commit cc11f49), among them the
   tiny pass of the user guide end to end and the tests named in `doc/design_review.rst`; no test is marked as an
   expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
-  the faulty copy and passes on a clean one, in 100 s in the rehearsal at 82adf69. A missed fault, a crash and a time-out were each seen
+  the faulty copy and passes on a clean one, in 206 s in the rehearsal at cc11f49. A missed fault, a crash and a time-out were each seen
   to fail the run.
 - Hold cells are recognized from timing alone and counted in `summary.json` and `report.tsv` (specification, Hold
   cells; `test_hold_cells.py`, `test_spec_hold_cells.py`). A removal's hold estimate credits the driver's slower
@@ -233,4 +234,4 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 | workload activity | `power.activity` reads SAIF and `set_power_activity` files, not the judge's own `activity.tcl`, which must first be turned into `set_power_activity` lines (`runs/cpu_core_small/activity_leakage.md`). A cell whose state pins the file covers only in part keeps its mean figure, so a sparse file biases the ranking toward the cells it misses; nothing checks that the file is the block's workload (a testbench scope above the block matches nothing); SAIF `TB`, `IK` and `COND` records are refused, and names that collide once escapes are dropped have no rule (review rows S28, S30, S31). No pass has run with duties |
 | first timing dump after an apply | a second dump with no edit in between differs in 54 pin lines by about 0.01 ps (required times on one leaf clock buffer and some bus-interface flops and output buffers); the controller reads the first. Not traced (`runs/cpu_core/timing_exchange.md`) |
 | hold cells | no full-size hold cell has been removed: run full-s7 considered 19 and kept all 19 for `hold_margin` (FF hold WNS +14.04 ps after routing). A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
-| CI time | 50 minutes in the rehearsal at commit 82adf69 on a machine shared with a full-size pass, of which each reduced pass took about 27 minutes: two routing rounds and two own null edits, each a whole-die detailed route, so CI misses its aim of 20 minutes. The time-outs of the longest chain add up to 169 minutes |
+| CI time | 89 minutes in the rehearsal at commit cc11f49 on a machine shared with the full-size release chain (50 at commit 82adf69 beside a full-size pass), of which each reduced pass took about 42 minutes with one routing round and one own null edit, each a whole-die detailed route, so CI misses its aim of 20 minutes. The time-outs of the longest chain add up to 169 minutes |

@@ -164,3 +164,22 @@ change lists and reports were equal, and the bars were met with standard-cell le
 11,065.8 nW (-33.7%; -32.7% at 9e01ce5, before the scene rounding) and area from 1,378.35 to 1,375.19 um². The
 passes counted 10 hold cells and removed none (3 kept for `hold_margin`, 7 for `no_slack`). Later commits up to
 9a65136 changed tests, documents and the version only; their unit tests (919) passed on four workers in 397 s.
+
+## Rehearsal at commit cc11f49 (mended RTL, new CI steps)
+
+`.ci/run` ran with CI=true and an empty HOME in a fresh clone of commit cc11f49, beside the full-size release
+chain's flow and pass (load 11 to 17 on 15 cores). It adds two steps: `resets` (the reset clear check on both
+sizes) and `bench` (the testbench's 19 runs in three configurations and the link bench's 40 seeds). A first
+rehearsal at commit 7032419 was stopped after its judge on the start, when the slew margin of the flow changed.
+
+    ci: tools pass 2, tiny pass 332, unit pass 651 (933 tests), resets pass 3, bench pass 84, flow pass 2120,
+    spef pass 5, judge-start pass 281, pass1 pass 2526, pass2 pass 2506, changes pass 0, coverage pass 1,
+    judge pass 196, null pass 433, judge-null pass 246, bars pass 1, faults pass 206; 5334 s in all
+    17 passed, 0 failed
+
+The reduced start of the mended RTL has SS setup WNS +70.7 ps (7.1%). Each pass kept its routed edits after one
+routing round and one own null edit of 100 nets (widest allowance 0.22 ps at bus_SS): 1,131 flavor steps, 18
+downsizes, 42 flavor steps with a downsize and 13 removals; 25 hold cells considered and none removed. The two
+change lists and reports were equal, and the bars were met with standard-cell leakage at TT from 19,146 to
+11,998.5 nW (-37.3%) and area from 1,393.6 to 1,389.9 um². Later commits changed records, documents and the full
+block's crossing list only.
