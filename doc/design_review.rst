@@ -7,7 +7,9 @@ A second round of cases was worked through the plan later (rows S1 to S4). Rows 
 tool on the reduced core, and rows S7 and S8 from the first full-size pass. Rows S13 to S21 come from reading what
 had landed after the full-size pass of ``runs/cpu_core/full_pass_s4.md``. Rows S22 to S31 come from a review of
 two specification changes (workload activity and a scene's rounding) by a reviewer who saw only the requirements
-and the specification. A row stays open until the test or run that covers it exists and passes.
+and the specification. Rows T1 and T2 come from a review of the CPU core test block's new reset scheme
+(``doc/cpu_core.rst``, Resets) from power-up states. A row stays open until the test or run that covers it exists and
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +427,22 @@ and the specification. A row stays open until the test or run that covers it exi
      - low
      - Not fixed.
      - open (known issue)
+   * - T1
+     - Review: the reset handshake's state flops have no reset, so they power up in any state. A link that started
+       in MAIN_WAIT with its acknowledge path high, under a core reset of four core edges, came up with the core end
+       never cleared, and the core filled line 0 with stale beats or started a debug halt that nobody sent.
+     - high
+     - The core end comes up only after a clear that followed its own last reset (``main_cleared``), and the three
+       resets must be held together for 20 cycles of the slowest clock at power-up, during which the handshake
+       settles from any state.
+     - the link bench (``run_bench.sh link``, 40 seeds from random power-up values); a bounded model check of the
+       bus crossing from any power-up state, passing to step 80 with the 20-cycle reset and failing with 8 edges
+       (``runs/cpu_core/rtl_mends.md``, harness not committed)
+   * - T2
+     - Review: a domain's reset is asserted on its own clock, so its ports take transfers for up to two edges after
+       the pin falls, and at power-up the outputs are undefined until each clock has run two edges.
+     - medium
+     - Not changed, since an asynchronous assertion on the domain's own flops would reach the crossing logic at
+       any phase of the clock. The latency is stated in ``doc/cpu_core.rst`` (Resets), and the bench's port checks
+       allow it.
+     - open (known issue); the workload benches start every flop at 0 and do not see the first two edges
