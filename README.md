@@ -228,7 +228,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
 | `spread_timer` | 0.01 ps, the measured 0.0005 ps rounded up to a hundredth, from two null edits of one block (`runs/cpu_core/spread_timer.md`). A design whose worst endpoint sits where the workers' and the judge's timers differ could need more |
 | own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 14 minutes at full size in run full-s7 and 38 in run full-s6 on a busier machine |
-| pass time budget | runs full-s7 and release-1.0 spent 33 and 36 minutes outside the router and the null edit, inside the specification's 40, but their final flavor rounds took 7.2 and 8.1 minutes against 3, each of its rounds making a full timing dump, and their decision rounds 17.4 and 19.0 against 20 only on a lightly loaded machine (run full-s6 took 43.3 on a loaded one). An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again, so a pass that falls back would miss the budget (review row S14) |
+| pass time budget | runs full-s7 and release-1.0 spent 33 and 36 minutes outside the router and the null edit, inside the specification's 40, but their final flavor rounds took 7.2 and 8.1 minutes against 3, each of its rounds making a full timing dump, and their decision rounds 17.4 and 19.0 against 20 only on a lightly loaded machine (run full-s6 took 43.3 on a loaded one, and run release-65 37.9 on the new layout beside a CI rehearsal). An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again, so a pass that falls back would miss the budget (review row S14) |
 | routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change. With the stepped router, run full-s7's one routing round took 14.1 minutes with checker and extraction, inside the specification's 25, but run full-s6's second round took 33 minutes for 2 destroyed wires on a busier machine before the stepped router. Three attempts are recorded (review row S21) |
 | scene rounding | a scene's setup WNS and TNS are held to 0.001 ps (specification, Decision engine), set from one 0.0001 ps residue on the tiny block and not measured at full size (review rows S22 to S25). A scene with no allowance can therefore end up to 0.001 ps under its start, while bar 2 has no tolerance; the judge prints slack to 0.001 ps |
 | workload activity | `power.activity` reads SAIF and `set_power_activity` files, not the judge's own `activity.tcl`, which must first be turned into `set_power_activity` lines (`runs/cpu_core_small/activity_leakage.md`). A cell whose state pins the file covers only in part keeps its mean figure, so a sparse file biases the ranking toward the cells it misses; nothing checks that the file is the block's workload (a testbench scope above the block matches nothing); SAIF `TB`, `IK` and `COND` records are refused, and names that collide once escapes are dropped have no rule (review rows S28, S30, S31). No pass has run with duties |
