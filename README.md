@@ -81,7 +81,7 @@ brought up to date at the commit that contains it.
 The full-size baseline was rebuilt from the mended RTL at 65.4% utilization (run release-65, sources of commit
 7bcb7f4, `runs/cpu_core/baseline.md`). Its start is inside the window (setup WNS +138.5 ps at func/SS, 8.4% of 1650
 ps) with standard-cell leakage 71,137.5 nW at TT and 5,566.6 um² of standard cells. The release chain on it
-(`runs/cpu_core/release_65.md`) had not finished when this README was last brought up to date (PASS_STATE), so the
+(`runs/cpu_core/release_65.md`) had not finished when this README was last brought up to date (its pass had routed its edits clean in one round and was in its verify step), so the
 four bars are not yet shown on this layout. The figures of release 1.0 below are those of the replaced layout.
 
 ### Release 1.0 (on the replaced baseline of run s10)
@@ -206,7 +206,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 
 | item | state and reason |
 |---|---|
-| release chain on the 65% baseline | not finished in this session: the flow took 2 hours 7 minutes on a machine shared with two CI rehearsals and a model check, and the pass (PASS_STATE) could not be followed by the null edit, the judges on the output and the null edit, and the bars before the work had to land. The four bars are therefore not shown on the new layout; the last shown are release 1.0's on the replaced one |
+| release chain on the 65% baseline | not finished in this session: the flow took 2 hours 7 minutes on a machine shared with two CI rehearsals and a model check, and the pass (decision rounds 37.9 minutes, one clean routing round, no own null edit, a final flavor round of 19.3 minutes) was in its verify step and could not be followed by the null edit, the judges on the output and the null edit, and the bars before the work had to land. The four bars are therefore not shown on the new layout; the last shown are release 1.0's on the replaced one |
 | reduced block utilization | the reduced block for CI is placed at a CORE_UTILIZATION of 55, not at the 65% of the full block; it serves CI only and its figures are not release figures |
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |

@@ -10,7 +10,7 @@ at commit d2986f5 was stopped after its synthesis, when a review found the power
 | step | start (UTC) | time |
 |---|---|---|
 | flow (`make cpu_core-full`) | 02:38:51 | 2 h 7 min |
-| parasitics, judge on the start, pass | 04:45:52 | judge 17 min |
+| parasitics, judge on the start, pass | 04:45:52 | judge 17 min, pass still in its verify step at 06:20 |
 | survey, null edit, judge on the output and on the null edit, bars | after the pass | |
 
 ## Baseline
@@ -32,6 +32,12 @@ the specification's 20 and run full-s7's 17.4 on a quieter machine on the old la
 1 and 67 in round 15, with workers' timing dumps taking 1,254 s and the controller's planning 420 s of it. Its first
 routing round started at 05:33.
 
-PASS_END
+Routing round 1 ended clean at 05:57 (0 markers, 0 opens, 0 unrouted) after 24 minutes, 1,273 s of it in the
+router. The strict check after it took 2.5 minutes and found nothing that sent the pass to its own null edit, so
+the final flavor round followed at 06:00. It ran 15 rounds (51 moves admitted in the second, 6 in the twelfth) and
+took 19.3 minutes against the specification's 3, and the pass's verify step started at 06:19.
+
+The work landed while the verify step ran. The pass's summary, the null-edit reroute, the judge on the output and
+on the null edit, and the bars had not been made on this baseline, so no bar is shown for it yet.
 
 The release chain's process tree peaked at 24.78 GB while the judge on the start ran beside the pass's workers.
