@@ -197,6 +197,7 @@ endtask
 // specification gives. The port checks count rising edges since each reset was asserted.
 int  bus_reset_edges = 0;
 int  dbg_reset_edges = 0;
+bit  core_reset_low = 1'b1;
 real core_reset_time = 0.0;
 
 always @(posedge clk_bus)
@@ -205,8 +206,16 @@ always @(posedge clk_bus)
 always @(posedge clk_dbg)
   dbg_reset_edges = rst_dbg_n ? 0 : dbg_reset_edges + 1;
 
-always @(negedge rst_core_n)
+// The check reads the pin level recorded here with its time stamp, not the pin itself.
+// A task that drives the pin on a falling edge of clk_dbg wakes on the same event as the
+// port checks, and the simulator may run either first.
+always @(negedge rst_core_n) begin
+  core_reset_low  = 1'b1;
   core_reset_time = $realtime;
+end
+
+always @(posedge rst_core_n)
+  core_reset_low = 1'b0;
 
 // A run that draws its own clock periods sets these, in ns.
 real core_clock_ns = 0.0;
@@ -215,7 +224,7 @@ real debug_clock_ns = 0.0;
 function automatic bit core_reset_at_debug_port();
   real core_period = core_clock_ns > 0.0 ? core_clock_ns : clk_sel ? 2.0 * period_ns : period_ns;
   real debug_period = debug_clock_ns > 0.0 ? debug_clock_ns : 4.0 * period_ns;
-  return !rst_core_n && $realtime - core_reset_time > 3.0 * core_period + 3.0 * debug_period;
+  return core_reset_low && $realtime - core_reset_time > 3.0 * core_period + 3.0 * debug_period;
 endfunction
 
 always @(negedge clk_bus) begin
