@@ -6,8 +6,8 @@ CORE_UTILIZATION of 64, with the sources and flow settings of commit 7bcb7f4 (`t
 `designs/cpu_core.json`). `make cpu_core-release` ran from a clean clone and an empty build folder; the clone was
 made at commit 22d0c54 and moved to 7bcb7f4 before the route stage, whose only new input was the slew margin of
 `flow/post_grt.tcl` (`runs/cpu_core/trial64.md`). It replaces the baseline of run s10
-(`runs/cpu_core/baseline_s10.md`), whose RTL had the faults of the mends and which was placed at 58.6%. The tool had
-not been run on this baseline when this record was committed.
+(`runs/cpu_core/baseline_s10.md`), whose RTL had the faults of the mends and which was placed at 58.6%. The pass on it is
+recorded in `runs/cpu_core/release_65.md`.
 
 The flow took 2 hours 7 minutes on 8 cores beside a CI rehearsal and a model check: synthesis 236 s, floorplan
 221 s, placement 1,097 s, tree 335 s, bus step 187 s, routing 5,227 s, finish 304 s, GDS 12 s. The repair after
@@ -38,7 +38,8 @@ and antenna had nothing to judge. crossings failed on the crossing list, not on 
 
 In this layout the read pointers' top bits carry their Gray names, so the two `read_count` names were taken out of
 `signoff/cpu_core.toml` (commit 99a9c83), and crossings alone then passed all 11 items on the same database (run
-cpu_core-start-crossings).
+cpu_core-start-crossings). In the chain's second sitting (commit 3dddb8d) the judge on the start passed all 21
+checks with the figures below.
 
     figures: synth_cells=43284 die_area_um2=14304 core_area_um2=13317 cell_area_um2=5566.6 wire_length_um=2.1476e+05 power_mw=28.322 period_ns=1.65 setup_slack_ns=0.13851 hold_slack_ns=0.008221
 
