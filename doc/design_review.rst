@@ -259,8 +259,9 @@ passes.
        on full-size files (``runs/cpu_core/timing_exchange.md``, ``test_timing_reader.py``).
      - Run full-s7 (``runs/cpu_core/release.md``) spent about 35 minutes outside the router and extractor, with
        decision rounds of 17.4 minutes, on a machine less loaded than run full-s6's; its final flavor round took 7.2
-       minutes against 3, and it did not fall back. The fallback's own time and the exchange of only the pins a
-       change can reach stay open
+       minutes against 3, and it did not fall back. On the 65% baseline run release-65 spent 62 minutes
+       (decision rounds 35.4, final flavor round 12.6, ``runs/cpu_core/release_65.md``), so the budget is missed
+       there. The fallback's own time and the exchange of only the pins a change can reach stay open
    * - S15
      - The full configuration reads the null-edit spread of run full-s4, measured on that pass's 720 nets. A later
        pass routes other nets, and its bars are judged against its own null edit, whose spread can be smaller
@@ -302,7 +303,9 @@ passes.
        and ``test_hold_credit.py`` (the admitting case fails on the previous estimate); the tiny counts are
        unchanged (32 considered, none removed), since its hold cells mostly drive one load. Full-size counts and
        FF hold after routing: run full-s7 considered 19, removed none and kept 19 for ``hold_margin``, with FF
-       hold WNS +14.04 ps after routing (``runs/cpu_core/release.md``). No full-size hold cell was removed
+       hold WNS +14.04 ps after routing (``runs/cpu_core/release.md``), and run release-65 on the 65% baseline
+       considered 21, removed none, kept 20 for ``hold_margin`` and gave one a flavor step, with FF hold WNS +7.9 ps
+       (``runs/cpu_core/release_65.md``). No full-size hold cell was removed
    * - S17
      - A full-size pass's process tree peaked at 37.7 GB (router 14.4 GB beside six resident workers and the
        controller), and run full-s3 was stopped by the kernel. The judge or CI cannot share the machine.
@@ -312,21 +315,23 @@ passes.
        of its null edit, because the routing session kept 12 GB while its checker and extraction ran in a child
        process beside it. The checker and extraction now run after the routing session has exited.
      - run full-s6 (``runs/cpu_core/full_pass_s6.md``) for the first part; run full-s7 peaked at 18.95 GB during
-       its own null edit (router 13.6 GB, controller 5.3 GB), inside the 24 GB (``runs/cpu_core/release.md``)
+       its own null edit (router 13.6 GB, controller 5.3 GB), inside the 24 GB (``runs/cpu_core/release.md``), and
+       run release-65 at 17.91 GB during its routing round (``runs/cpu_core/release_65.md``)
    * - S18
      - DRC and LVS were never run on a full-size pass output, although no new DRC violation is allowed wherever
        the tool changes the design.
      - high
      - The judge's decks on the release output, compared with the baseline's.
      - Run full-s7: DRC (36 of 169 windows, and three more draws of 36 on the output) and LVS passed on the start
-       and on the output, with no marker in a judged rule (``runs/cpu_core/release.md``). Windows outside the
-       draws were not checked
+       and on the output, with no marker in a judged rule (``runs/cpu_core/release.md``). Run release-65: DRC
+       (one draw of 36 of 144 windows) and LVS passed on the start, the output and the null edit
+       (``runs/cpu_core/release_65.md``). Windows outside the draws were not checked
    * - S19
      - Determinism was shown only on the reduced core.
      - medium
      - Two full-size passes on one input at one commit must give byte-identical change lists and reports.
      - Runs full-s7 and full-s7-repeat at commit 9e01ce5: change list, report, netlist and DEF equal byte for byte
-       (``runs/cpu_core/release.md``)
+       (``runs/cpu_core/release.md``). No second pass was run on the 65% baseline
    * - S20
      - The tool's leakage sum read 12.4% above the judge's on the baseline, and decisions rank moves by the tool's
        figure.

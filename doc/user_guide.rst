@@ -341,7 +341,7 @@ On the tiny block this took 2 minutes 15 s (code of the commit that added this l
    strathspey: pass written to eco1: standard-cell leakage 5018.1 nW -> 3867.1 nW (-22.9%), with macros 5018.1 nW -> 3867.1 nW
 
 ``recover`` empties ``eco1`` before writing to it, and refuses a folder that holds the configuration or any file
-that it names. A pass takes its time (62 minutes on the full-size test core in run full-s7, see the limits below), so follow it
+that it names. A pass takes its time (87 minutes on the full-size test core in run release-65, see the limits below), so follow it
 with ``tail -f eco1/work/progress.log``, which has the time of day of every step, round and trim. A pass that
 cannot finish exits 1 with a line ``strathspey: failed: ...`` on standard error.
 
@@ -645,21 +645,21 @@ These are the known issues that a user meets. The README's known-issues table ha
 issue                     what to expect
 ========================  ==========================================================================================
 routing time              the detailed router visits the whole die in its first iterations however few nets
-                          changed. On the full-size core a routing round took 14 minutes in run full-s7 and up
-                          to 36 on a busier machine in earlier runs, and a pass with two rounds and a fallback
-                          172 minutes (run full-s4)
-decision time             the decision rounds took 17 minutes on the full-size core in run full-s7 and 43 on a
-                          loaded machine (run full-s6), mostly in full timing dumps after every change, and a
-                          fallback starts them again. One trim can take back hundreds of moves for a single
-                          endpoint
-memory                    the workers are stopped while the router runs. A full-size pass peaked at 19 GB (run
-                          full-s7), and every added mode or corner adds a worker
+                          changed. On the full-size core a routing round took 25 minutes in run release-65, 14
+                          in run full-s7 on an earlier layout and up to 36 on a busier machine, and a pass with
+                          two rounds and a fallback 172 minutes (run full-s4)
+decision time             the decision rounds took 35 minutes on the full-size core in run release-65, 17 in run
+                          full-s7 on an earlier layout and 43 there on a loaded machine (run full-s6), mostly in
+                          full timing dumps after every change, and a fallback starts them again. One trim can
+                          take back hundreds of moves for a single endpoint
+memory                    the workers are stopped while the router runs. A full-size pass peaked at 18 GB (run
+                          release-65), and every added mode or corner adds a worker
 own null edit             a round that misses a setup level reroutes the pass's nets once more on the start to
                           measure what rerouting alone moves, which costs another detailed route (10 to 14
                           minutes on the 10,000-cell core, 14 to 40 at 45,000 cells)
 leakage figure            without ``power.activity`` the tool prices moves with the Liberty mean of each data
-                          cell's states, and reads about 9% above the judge's state-weighted leakage (97.26
-                          against 89.00 uW on the core's baseline). Only the judge's figure counts for bar 1, and
+                          cell's states, and reads 7 to 9% above the judge's state-weighted leakage (75.96
+                          against 71.14 uW on the core's baseline). Only the judge's figure counts for bar 1, and
                           the tool's ranking of moves can differ from the judge's on a block with little slack.
                           With the judge's workload duties the two figures agree
 negative start slack      an endpoint below zero at the start gets no allowance after routing, and each scene's
