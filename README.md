@@ -37,9 +37,9 @@ The commands run from the repository's root, or from any folder with `PYTHONPATH
 `tests/cases/cpu_core/strathspey_full.toml` and `strathspey_small.toml` configure the two CPU core starts.
 
 Full-size results are rebuilt from a clean checkout with `make cpu_core-release`: the baseline flow
-(`make cpu_core-full`, 2 hours 7 minutes on 8 cores in run release-65 beside a CI rehearsal, 48 minutes for the
-earlier layout on a quiet machine), its parasitics, the judge on it, the survey, a pass, the null-edit reroute, the
-judge on both and the four bars (`runs/cpu_core/release_65.md`). Each step is also a target of its own (`mk/cpu_core.mk`), and
+(`make cpu_core-full`, 2 hours 7 minutes on 8 cores in run release-65 beside CI rehearsals), its parasitics, the
+judge on it, the survey, a pass, the null-edit reroute, the judge on both and the four bars (2 hours 14 minutes
+after the flow in run release-65, `runs/cpu_core/release_65.md`). Each step is also a target of its own (`mk/cpu_core.mk`), and
 `build/cpu_core/release_times.log` gives each step's start.
 
 ## Testing
@@ -76,42 +76,37 @@ counted in CI's closing line. Any other failing step fails CI. Each listed step 
 Figures below come from the runs recorded in `runs/`, made at the commits they name. This README was last
 brought up to date at the commit that contains it.
 
-### The 65% baseline
+### Full-size result (run release-65)
 
-The full-size baseline was rebuilt from the mended RTL at 65.4% utilization (run release-65, sources of commit
-7bcb7f4, `runs/cpu_core/baseline.md`). Its start is inside the window (setup WNS +138.5 ps at func/SS, 8.4% of 1650
-ps) with standard-cell leakage 71,137.5 nW at TT and 5,566.6 um² of standard cells. The release chain on it
-(`runs/cpu_core/release_65.md`) had not finished when this README was last brought up to date (its pass had routed its edits clean in one round and was in its verify step), so the
-four bars are not yet shown on this layout. The figures of release 1.0 below are those of the replaced layout.
-
-### Release 1.0 (on the replaced baseline of run s10)
-
-Release 1.0 is commit 9a65136 (version 1.0 in `pyproject.toml`). `make cpu_core-release` ran at that commit from
-a clean clone and an empty build folder in 2 hours 17 minutes (run release-1.0): the flow 50 minutes, the pass 66
-minutes, and the judge on the start, the output and the null edit. Run full-s7, the same chain at commit 9e01ce5
-(before the workload activity and the scene rounding), gave the same report, netlist and DEF byte for byte.
-Its pass kept its routed edits (5,892 flavor steps, 432 downsizes, 124 buffer removals) after one routing round
-and one own null edit, and the judge passed all 21 timing, layout, logic and deck checks on the output.
-`strathspey compare` against the start and the judge's own null edit of the pass's 698 nets (whose DEF equals the
-pass's byte for byte) finds all four bars met:
+The full-size baseline is the mended RTL through the stock flow at **65.4% utilization** (the judge's figure;
+`runs/cpu_core/baseline.md`, sources of commit 7bcb7f4). `make cpu_core-release` built it from a clean clone and
+ran the pass, the null edit, the judges and the bars on it with the code of commit 3dddb8d (run release-65,
+`runs/cpu_core/release_65.md`). The pass took 87 minutes and kept its routed edits after one clean routing round
+(5,305 flavor steps, 469 downsizes of which 350 with a flavor step, 152 buffer removals, no hold cell removed), and the judge passed all 21 timing,
+layout, logic and deck checks on the start, the output and the null edit of the pass's 761 nets. `strathspey
+compare` finds all four bars met:
 
 | bar | start | output | result |
 |---|---|---|---|
-| standard-cell leakage at TT | 89,002.8 nW | 47,198.6 nW (-47.0%, at most -10% asked) | met |
-| setup WNS and TNS, every mode and corner | func/SS 110.68 ps | 110.54 ps (null-edit spread 1.50 ps) | met, closest func/FF: 706.35 against 706.15 allowed |
+| standard-cell leakage at TT | 71,137.5 nW | 37,946.6 nW (-46.7%, at most -10% asked) | met |
+| setup WNS and TNS, every mode and corner | func/SS 138.51 ps | 139.81 ps (null-edit spread 0.01 ps) | met, closest func/FF: 772.98 against 771.11 allowed |
 | hold, slew and capacitance violations | none | none | met |
-| standard-cell area | 5,530.9 um² | 5,495.1 um² | met |
+| standard-cell area | 5,566.6 um² | 5,527.1 um² | met |
+| utilization (judge's `utilisation_pct`) | 65.4% | 65.1% | about 65% asked of the start |
 
-The pass spent 33 to 36 minutes outside the router and extractor against the specification's 40, and its process
-tree peaked at 18.95 GB against 24 GB. A second full-size pass at commit 9e01ce5 (run full-s7-repeat) gave the same change list,
-report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
+The pass spent 62.2 minutes outside the router and the
+extractor, against the specification's aim of 40 (see the known issues), and its process tree peaked at 17.91 GB
+against 24 GB.
+
+Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, which this baseline replaces
+(58.6% utilization, RTL before the mends, `runs/cpu_core/release.md`).
 
 ### Met
 
 - The full-size cpu_core baseline is frozen (`runs/cpu_core/baseline.md`, run release-65, sources of commit
   7bcb7f4): the mended RTL at **65.4% utilization** (the judge's figure; 64.7% by the cells' and SRAMs' areas over
-  the core's 13,316.7 um²). The judge passed 20 of its 21 timing, layout, logic and deck checks (run cpu_core-start)
-  and crossings alone after two stale names left its list (run cpu_core-start-crossings), with slow-corner setup
+  the core's 13,316.7 um²). The judge passed all 21 timing, layout, logic and deck checks it ran (run
+  cpu_core-start of release-65, with the crossing list of commit 99a9c83), with slow-corner setup
   WNS +138.5 ps (8.4% of 1650 ps, inside the 5 to 10% window), FF hold WNS +8.2 ps, no slew or capacitance
   violation, 43,284 cells after synthesis, standard-cell leakage 71,137.5 nW at TT and standard-cell area
   5,566.6 um². The flow has no ECO or metal patch for this layout or the one it replaced.
@@ -153,7 +148,7 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   caches and their four SRAMs, both clock modes, the three clocks and every crossing. The start that CI builds at
   1000 ps from the mended RTL has SS setup WNS +70.7 ps (7.1%, inside the window), FF hold WNS +13.9 ps, standard-cell
   leakage 19,146 nW at TT and 1,393.6 um², and the judge passes its 15 timing, layout and equivalence checks (CI
-  rehearsal at commit cc11f49). Run once by hand on a build of the first mended RTL (commit 86dbcbd, before the
+  rehearsals at commits cc11f49 and f50531d). Run once by hand on a build of the first mended RTL (commit 86dbcbd, before the
   link's power-up guard and the slew margin), the judge's logic checks, crossings
   among them, passed as well.
 - The testbench's 19 runs pass in three configurations (full, the 32-bit datapath with the multiplier, and the
@@ -165,17 +160,17 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
   random clock periods and phases with bus stalls and debug traffic (`+test=reset_random`); by hand they passed
   800 seeds a configuration on the mended RTL, and they caught planted faults that delay the request FIFO's valid
   or `dbg_req_ready` by 300 ps in 9 and 8 of 200 seeds.
-- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit cc11f49, from an empty
-  build folder, passed all 17 steps in 89 minutes beside the full-size release chain (`runs/ci/rehearsal.md`).
+- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit f50531d, from an empty
+  build folder, passed all 17 steps in 73 minutes beside the full-size release chain (`runs/ci/rehearsal.md`).
   Both passes kept their routed edits after one routing round and one own null edit (18 downsizes, 42 flavor
   steps with a downsize, 13 removals), gave the same change list and report byte for byte, and compare found all
   four bars met with standard-cell leakage at TT from 19,146 to 11,998.5 nW (-37.3%) and area from 1,393.6 to
   1,389.9 um².
-- Unit tests: 933 pass on six workers in 11 minutes beside a full-size flow (CI rehearsal at commit cc11f49), among them the
+- Unit tests: 933 pass on six workers in 12 minutes beside a full-size pass (CI rehearsal at commit f50531d), among them the
   tiny pass of the user guide end to end and the tests named in `doc/design_review.rst`; no test is marked as an
   expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
-  the faulty copy and passes on a clean one, in 206 s in the rehearsal at cc11f49. A missed fault, a crash and a time-out were each seen
+  the faulty copy and passes on a clean one, in 207 s in the rehearsal at f50531d. A missed fault, a crash and a time-out were each seen
   to fail the run.
 - Hold cells are recognized from timing alone and counted in `summary.json` and `report.tsv` (specification, Hold
   cells; `test_hold_cells.py`, `test_spec_hold_cells.py`). A removal's hold estimate credits the driver's slower
@@ -206,13 +201,12 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 
 | item | state and reason |
 |---|---|
-| release chain on the 65% baseline | not finished in this session: the flow took 2 hours 7 minutes on a machine shared with two CI rehearsals and a model check, and the pass (decision rounds 37.9 minutes, one clean routing round, no own null edit, a final flavor round of 19.3 minutes) was in its verify step and could not be followed by the null edit, the judges on the output and the null edit, and the bars before the work had to land. The four bars are therefore not shown on the new layout; the last shown are release 1.0's on the replaced one |
 | reduced block utilization | the reduced block for CI is placed at a CORE_UTILIZATION of 55, not at the 65% of the full block; it serves CI only and its figures are not release figures |
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds now, nor on its pass outputs. They passed on the output of the earlier reduced pass6 (`runs/cpu_core/decks.md`). The ASAP7 DRC samples 36 windows and LVS extracts no devices |
 | DRC coverage | the ASAP7 DRC deck runs on 36 of the die's 169 windows of 10 um. It passed on the baseline (`runs/cpu_core/decks.md`) and, in run full-s7, on the start and on the output with three more draws of 36 windows on the output (`runs/cpu_core/release.md`); how many distinct windows the draws covered was not counted, and the rest were not checked. The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device |
-| tool leakage sum | without a workload the tool's Liberty sum at TT reads 9.3% above the judge's leakage on the baseline (97.3 against 89.0 uW) and 7.5% above it on the reduced start, since the judge weights Liberty states by its workload's pin duties. Given those duties as `power.activity`, the tool's figure equals the judge's on both starts (`runs/cpu_core/activity_leakage.md`, `runs/cpu_core_small/activity_leakage.md`), but no pass has run with the duties and the full configuration does not name them. Without them the two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
+| tool leakage sum | without a workload the tool's Liberty sum at TT reads 6.8% above the judge's leakage on the baseline (75.96 against 71.14 uW, run release-65), 9.3% on the layout of run s10 and 7.5% on the reduced start, since the judge weights Liberty states by its workload's pin duties. Given those duties as `power.activity`, the tool's figure equals the judge's on both starts (`runs/cpu_core/activity_leakage.md`, `runs/cpu_core_small/activity_leakage.md`), but no pass has run with the duties and the full configuration does not name them. Without them the two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
 | report slack for WNS0 < 0 | `slack_ps` shows the raw slack, not the slack above floor, when a scene starts with negative WNS |
 | merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch now keeps the pins of a merged net that is not yet routed 10% under their slew and capacitance limits (`margins.merged_limit`, commit 2401dd2), and the post-route check reverts the geometric edits on a net over its limit (commit 9028613). The margin is sized from that one net, not measured over many |
 | flow log noise | both flow configurations print `expr: syntax error` several hundred times where make evaluates the setup margin with an empty period; the repair steps read the right margin (214 ps), but the cause was not traced |
@@ -227,11 +221,11 @@ report, netlist and DEF byte for byte. The record is `runs/cpu_core/release.md`.
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
 | `spread_timer` | 0.01 ps, the measured 0.0005 ps rounded up to a hundredth, from two null edits of one block (`runs/cpu_core/spread_timer.md`). A design whose worst endpoint sits where the workers' and the judge's timers differ could need more |
-| own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 14 minutes at full size in run full-s7 and 38 in run full-s6 on a busier machine |
-| pass time budget | runs full-s7 and release-1.0 spent 33 and 36 minutes outside the router and the null edit, inside the specification's 40, but their final flavor rounds took 7.2 and 8.1 minutes against 3, each of its rounds making a full timing dump, and their decision rounds 17.4 and 19.0 against 20 only on a lightly loaded machine (run full-s6 took 43.3 on a loaded one, and run release-65 37.9 on the new layout beside a CI rehearsal). An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again, so a pass that falls back would miss the budget (review row S14) |
-| routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change. With the stepped router, run full-s7's one routing round took 14.1 minutes with checker and extraction, inside the specification's 25, but run full-s6's second round took 33 minutes for 2 destroyed wires on a busier machine before the stepped router. Three attempts are recorded (review row S21) |
+| own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 14 minutes at full size in run full-s7 and 38 in run full-s6 on a busier machine. Run release-65's pass needed none, and its null-edit reroute of 761 nets took 30 minutes in the router beside a CI rehearsal |
+| pass time budget | missed on the 65% baseline: run release-65 spent 62.2 minutes outside the router and the extractor against the specification's aim of 40. Its decision rounds took 35.4 minutes against 20 (19.0 minutes of full timing dumps by the workers, 12 trims, the judge on the start beside it for the first 8 minutes), its final flavor round 12.6 against 3, each of its 15 rounds making a full timing dump, and check, load and verify 3.8, 3.3 and 4.7 against 3 each. On the layout of run s10, runs full-s7 and release-1.0 spent 33 and 36 minutes with decision rounds of 17.4 and 19.0. Each dump's workers and the controller took 1.6 to 2.2 times as long on the new layout, and why was not traced. An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again (review row S14) |
+| routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change. With the stepped router, run full-s7's one routing round took 14.1 minutes with checker and extraction and run release-65's 24.8 on the 65% baseline, inside the specification's 25, but run full-s6's second round took 33 minutes for 2 destroyed wires on a busier machine before the stepped router. Three attempts are recorded (review row S21) |
 | scene rounding | a scene's setup WNS and TNS are held to 0.001 ps (specification, Decision engine), set from one 0.0001 ps residue on the tiny block and not measured at full size (review rows S22 to S25). A scene with no allowance can therefore end up to 0.001 ps under its start, while bar 2 has no tolerance; the judge prints slack to 0.001 ps |
 | workload activity | `power.activity` reads SAIF and `set_power_activity` files, not the judge's own `activity.tcl`, which must first be turned into `set_power_activity` lines (`runs/cpu_core_small/activity_leakage.md`). A cell whose state pins the file covers only in part keeps its mean figure, so a sparse file biases the ranking toward the cells it misses; nothing checks that the file is the block's workload (a testbench scope above the block matches nothing); SAIF `TB`, `IK` and `COND` records are refused, and names that collide once escapes are dropped have no rule (review rows S28, S30, S31). No pass has run with duties |
 | first timing dump after an apply | a second dump with no edit in between differs in 54 pin lines by about 0.01 ps (required times on one leaf clock buffer and some bus-interface flops and output buffers); the controller reads the first. Not traced (`runs/cpu_core/timing_exchange.md`) |
-| hold cells | no full-size hold cell has been removed: run full-s7 considered 19 and kept all 19 for `hold_margin` (FF hold WNS +14.04 ps after routing). A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
-| CI time | 89 minutes in the rehearsal at commit cc11f49 on a machine shared with the full-size release chain (50 at commit 82adf69 beside a full-size pass), of which each reduced pass took about 42 minutes with one routing round and one own null edit, each a whole-die detailed route, so CI misses its aim of 20 minutes. The time-outs of the longest chain add up to 169 minutes |
+| hold cells | no full-size hold cell has been removed: run release-65 considered 21 and kept 20 for `hold_margin` and gave one a flavor step (FF hold WNS +8.2 ps at the start and +7.9 ps on the output), and run full-s7 on the earlier layout kept all 19. A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
+| CI time | 73 minutes in the rehearsal at commit f50531d and 89 at commit cc11f49, each on a machine shared with the full-size release chain, of which each reduced pass took 31 and 42 minutes with one routing round and one own null edit, each a whole-die detailed route, so CI misses its aim of 20 minutes. The time-outs of the longest chain add up to 169 minutes |

@@ -183,3 +183,18 @@ downsizes, 42 flavor steps with a downsize and 13 removals; 25 hold cells consid
 change lists and reports were equal, and the bars were met with standard-cell leakage at TT from 19,146 to
 11,998.5 nW (-37.3%) and area from 1,393.6 to 1,389.9 um². Later commits changed records, documents and the full
 block's crossing list only.
+
+## Rehearsal at commit f50531d (bench race mended)
+
+`.ci/run` ran with CI=true and an empty HOME in a fresh clone of commit f50531d, from an empty build folder, beside
+the full-size release chain's verify step, null edit and judges. The commit changes the testbench's core-reset port
+check only (`runs/cpu_core/icarus_bench.md`).
+
+    ci: tools pass 0, tiny pass 202, unit pass 696 (933 tests), resets pass 2, bench pass 54, flow pass 2012,
+    spef pass 6, judge-start pass 237, pass1 pass 1875, pass2 pass 1871, changes pass 0, coverage pass 1,
+    judge pass 183, null pass 314, judge-null pass 147, bars pass 1, faults pass 207; 4355 s in all
+    17 passed, 0 failed
+
+The bars are those of the rehearsal at cc11f49 to the last digit: standard-cell leakage at TT from 19,146 to
+11,998.5 nW (-37.3%), func/SS setup WNS from 70.66 to 70.84 ps and area from 1,393.6439 to 1,389.8968 um². Later commits changed
+documents and records only.
