@@ -96,7 +96,7 @@ compare` finds all four bars met:
 
 The pass spent 62.2 minutes outside the router and the
 extractor, against the specification's aim of 40 (see the known issues), and its process tree peaked at 17.91 GB
-against 24 GB.
+against 24 GB. Replayed on the start, its change list gives the pass's netlist and DEF byte for byte.
 
 Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, which this baseline replaces
 (58.6% utilization, RTL before the mends, `runs/cpu_core/release.md`).

@@ -95,6 +95,15 @@ break too). The deck ran on 36 of the die's 144 windows of 10 um, and no other d
 output (no open in 42,641 nets, no short, every port labelled). The kit has no LVS deck, so LVS traces metal and
 vias to the cells' pins and extracts no device.
 
+## Replay
+
+After the chain, the change list was replayed on the start in the same clone:
+
+    python3 -m strathspey replay build/cpu_core/full/pass/changes.tcl --config tests/cases/cpu_core/strathspey_full.toml --out build/cpu_core/full/replay
+
+It took 23.4 minutes, most of it the detailed route, and its `final.v` and `final.def` are equal to the pass's
+byte for byte (`cmp`). The replay's database was not judged.
+
 ## Step times and memory
 
 | step | budget (min) | release-1.0, old layout (min) | release-65 (min) |
@@ -121,7 +130,6 @@ release chain as a whole peaked at 25.24 GB while the judge on the start ran bes
 
 ## Not run or not checked
 
-- The change list was not replayed at full size.
 - No second pass was run on this baseline, so determinism was not checked on it.
 - The DRC deck ran on one draw of 36 windows on each database.
 - The pass had no workload activity (`power.activity`), so its leakage figure reads 7.8% above the judge's on the
