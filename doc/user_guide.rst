@@ -305,7 +305,9 @@ op ``y``                                            ``carry``
 == ================================================ ========================================
 
 ``zero`` is 1 when ``y`` is 0. ``op``, ``a`` and ``b`` are registered on ``clk``, and ``y``, ``carry`` and ``zero``
-one cycle later. ``rst_n`` clears every register asynchronously, and ``mul_en`` is a static setting.
+one cycle later. ``rst_n`` clears every register asynchronously, so a reset clears ``y``, ``carry`` and ``zero``: ``zero`` reads 0
+during a reset and is 1 again from the first clock edge after the release, since the cleared inputs give 0 + 0.
+``mul_en`` is a static setting.
 
 Check first. ``check`` reads every input, writes nothing, and prints what it found. On the tiny block it took 50 s:
 
