@@ -216,9 +216,13 @@ the link down. Both sides first stop their transfers, then the far side (bus or 
 clears its end and acknowledges, and only then does the core side clear its own end.
 Neither end therefore sees the other's pointer or handshake line return to zero while
 it still uses it. Each side stops its transfers a cycle before its clear asserts and
-resumes them a cycle after the clear is released. Once both domains are out of reset,
-the link comes up again within ten cycles of each of its two clocks, which is a whole
-handshake after a reset that arrived while the link was still coming up.
+resumes them a cycle after the clear is released. When both domains are out of reset,
+the core side comes up first and tells the far side through a synchronizer, and only then
+does the far side come up. A core reset that arrives before the core side is up sends
+the far side through a second handshake, so it stays down from the first reset until
+the link is up after the second. Once both domains are out of reset, the link comes up
+again within twelve cycles of each of its two clocks, which is a whole handshake after
+a reset that arrived while the link was still coming up.
 
 Seen from the other side of a crossing, a reset begins when it arrives there through a
 synchronizer. A core reset reaches the bus and debug sides two or three edges of their
@@ -238,8 +242,11 @@ core        The pipeline, both caches (valid bits), the memory port and the core
             register complete on the bus, and the beats of every line read issued before then
             are taken from the bus and dropped. ``dbg_req_ready`` is low from the time the reset
             reaches the debug side until the link is up again. A debug request that is open
-            then, and whose answer is not yet on its way, is answered with zero so that the
-            debugger never waits.
+            then, and whose answer is not yet on its way, is kept and offered to the core
+            again once the link is up, since it may have been taken after a short reset had
+            already ended. It is then carried out and answered as usual. The core runs after
+            its reset, so a halt halts it and any other request is answered with zero at
+            once, unless the core has halted by itself in the meantime.
 bus         ``bus_req_valid`` drops at the second rising edge of ``clk_bus``, and bus responses
             are ignored from then on. Both FIFOs are emptied, so queued requests are lost (at
             most the request FIFO's depth and one in the output register, five in the full
@@ -258,7 +265,9 @@ debug       The debug unit and the debug side of the handshake are cleared, and
 =========== ==================================================================================
 
 A first request in the cycle after a reset ends is held off by ``dbg_req_ready`` or
-by the FIFOs until the crossing is up again, and it then completes normally.
+by the FIFOs until the crossing is up again, and it then completes normally. A debug
+request taken after a short core reset has ended but before that reset has reached the
+debug side is kept in the same way and also completes normally.
 
 SRAM models
 -----------
@@ -426,7 +435,7 @@ link is still coming up. It checks that the core end clears only while the far e
 cleared, that neither end is up while cleared, that each end stops a cycle before its
 clear and comes up a cycle after it, that an end comes up only after a clear that
 followed its domain's last reset (and, for the far end, the last core reset), and that
-the link is up again within ten cycles of each clock after the last release.
+the link is up again within twelve cycles of each clock after the last release.
 
 ``make cpu_core-reset-check`` (``tools/reset_clear_check.py``) checks the structure
 that Resets relies on. It reads each size of the block with Yosys and traces the

@@ -40,7 +40,7 @@ reason = "asynchronous reset inputs, each taken through its own domain's reset s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_bus_link.request", "*u_bus_link.acknowledge", "*u_bus_link.need", "*u_dbg_link.request", "*u_dbg_link.acknowledge", "*u_dbg_link.need"]
+from = ["*u_bus_link.request", "*u_bus_link.acknowledge", "*u_bus_link.need", "*u_dbg_link.request", "*u_dbg_link.acknowledge", "*u_dbg_link.need", "*u_bus_link.main_ready", "*u_dbg_link.main_ready"]
 reason = "lines of the two reset handshakes, which pass a domain's reset to the far side of each of its crossings through a synchroniser there, for assertion and release alike"
 
 [[crossing]]

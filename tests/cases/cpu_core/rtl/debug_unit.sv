@@ -1,7 +1,8 @@
 // Debug port on the debug clock. An accepted request is held in registers and offered
 // to the core by a four-phase request/acknowledge handshake, and the core's answer is
 // taken when the acknowledge arrives. If the link goes down while a request is open
-// (a core reset), the request is answered with zero so that the debugger never waits.
+// (a core reset), the request stays open and is offered to the core again once the link is
+// back up, since the debug side cannot tell whether the reset had ended before it was taken.
 module debug_unit #(
   parameter int XLEN = 64
 ) (
@@ -30,6 +31,7 @@ module debug_unit #(
   logic acknowledge_sync;
   logic open;
   logic accept;
+  logic offer;
 
   bit_sync u_acknowledge_sync (
     .clk   (clk),
@@ -40,11 +42,12 @@ module debug_unit #(
 
   assign dbg_req_ready = link_up && !open && !request && !acknowledge_sync;
   assign accept        = dbg_req_valid && dbg_req_ready;
+  assign offer         = accept || open && link_up && !request && !acknowledge_sync;
 
   always_ff @(posedge clk or negedge link_rst_n)
     if (!link_rst_n)
       request <= 1'b0;
-    else if (accept)
+    else if (offer)
       request <= 1'b1;
     else if (acknowledge_sync)
       request <= 1'b0;
@@ -70,10 +73,6 @@ module debug_unit #(
         open          <= 1'b0;
         dbg_rsp_valid <= 1'b1;
         dbg_rsp_data  <= answer;
-      end else if (open && !link_up) begin
-        open          <= 1'b0;
-        dbg_rsp_valid <= 1'b1;
-        dbg_rsp_data  <= '0;
       end
     end
 

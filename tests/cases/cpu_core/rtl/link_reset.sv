@@ -2,7 +2,8 @@
 // either domain takes the link down. Both sides stop their transfers, the far side clears its end
 // of the crossing and acknowledges, and only then does the main side clear its own end, so that
 // neither end sees the other's pointers or handshake lines return to zero while it still uses
-// them. The link comes up again once both domains are out of reset.
+// them. The link comes up again once both domains are out of reset, the core side first and the far
+// side only once it has heard that the core side is up.
 module link_reset (
   input  logic main_clk,
   input  logic main_rst_n,
@@ -22,9 +23,11 @@ module link_reset (
   far_state_t  far_state, far_next;
   logic        main_cleared;
   logic        request;
+  logic        main_ready;
   logic        acknowledge;
   logic        need;
   logic        request_far;
+  logic        main_ready_far;
   logic        acknowledge_main;
   logic        need_main;
 
@@ -35,11 +38,11 @@ module link_reset (
     .q     ({acknowledge_main, need_main})
   );
 
-  bit_sync u_far_sync (
+  bit_sync #(.WIDTH(2)) u_far_sync (
     .clk   (far_clk),
     .rst_n (1'b1),
-    .d     (request),
-    .q     (request_far)
+    .d     ({request, main_ready}),
+    .q     ({request_far, main_ready_far})
   );
 
   // main side
@@ -61,6 +64,7 @@ module link_reset (
     main_state   <= main_next;
     main_cleared <= main_rst_n && (main_state == MAIN_CLEAR || main_state == MAIN_WAIT && main_cleared);
     request      <= main_next == MAIN_DOWN || main_next == MAIN_CLEAR;
+    main_ready   <= main_next == MAIN_UP;
     main_clear_n <= main_next != MAIN_CLEAR;
   end
 
@@ -69,13 +73,16 @@ module link_reset (
   // far side
   // need holds a far reset until the main side has answered it with a request, however short it was.
   // It also keeps a state from power-up from bringing this end up before it has been cleared, since
-  // a request always passes through FAR_CLEAR.
+  // a request always passes through FAR_CLEAR. The far end waits for main_ready after its clear, since
+  // the main side can still be reset between dropping its request and coming up, and then sends a
+  // second request instead.
   always_comb
     case (far_state)
       FAR_UP:    far_next = request_far ? FAR_DOWN : FAR_UP;
       FAR_DOWN:  far_next = FAR_CLEAR;
       FAR_CLEAR: far_next = request_far ? FAR_CLEAR : FAR_WAIT;
-      FAR_WAIT:  far_next = request_far ? FAR_DOWN : (far_rst_n && !need) ? FAR_UP : FAR_WAIT;
+      FAR_WAIT:  far_next = request_far ? FAR_DOWN
+                           : (main_ready_far && far_rst_n && !need) ? FAR_UP : FAR_WAIT;
       default:   far_next = FAR_DOWN;
     endcase
 
