@@ -64,7 +64,7 @@ module link_reset (
     main_state   <= main_next;
     main_cleared <= main_rst_n && (main_state == MAIN_CLEAR || main_state == MAIN_WAIT && main_cleared);
     request      <= main_next == MAIN_DOWN || main_next == MAIN_CLEAR;
-    main_ready   <= main_next == MAIN_UP;
+    main_ready   <= main_state == MAIN_UP && main_next == MAIN_UP;
     main_clear_n <= main_next != MAIN_CLEAR;
   end
 
@@ -75,7 +75,8 @@ module link_reset (
   // It also keeps a state from power-up from bringing this end up before it has been cleared, since
   // a request always passes through FAR_CLEAR. The far end waits for main_ready after its clear, since
   // the main side can still be reset between dropping its request and coming up, and then sends a
-  // second request instead.
+  // second request instead. main_ready rises a cycle after MAIN_UP, so that a reset taking hold on the
+  // edge into MAIN_UP never raises it.
   always_comb
     case (far_state)
       FAR_UP:    far_next = request_far ? FAR_DOWN : FAR_UP;
