@@ -365,8 +365,19 @@ plusargs                              what the run checks
                                       beats held back until the core runs again, and a debug
                                       request in the first cycle after release
 ``+test=reset_core +bus_clock``       the same in mode bus
-``+test=reset_core_debug``            core reset during a debug memory read, which must be
-                                      answered with zero
+``+test=reset_core_debug``            core reset during a debug memory read, which must not be
+                                      answered while the reset is held and is then answered
+                                      with zero, with the core running
+``+test=reset_core_short``            core resets of 2 to 6 cycles from each core edge of a
+                                      debug cycle, each followed by a halt offered with the
+                                      rise of ``rst_core_n`` or after the core domain has left
+                                      reset, at once or after the next ``clk_dbg`` edge; each
+                                      halt is answered once with ``dbg_halted`` high and the
+                                      core stays halted (80 cases)
+``+test=reset_core_twice``            a core reset of 18 or 20 cycles followed 1 to 18 cycles
+                                      later by one of 17, while the link is coming up, at each
+                                      phase, and then a halt that must complete as above
+                                      (72 cases)
 ``+test=reset_bus``                   bus reset in the middle of a line read, which is sent
                                       again
 ``+test=reset_bus_stores``            bus reset while stores are queued; at most the request
@@ -395,6 +406,10 @@ old value back before it resumes.
 Every run also checks that no port takes a transfer while its domain is in reset and
 that every debug request gets exactly one answer, and the stability assertions are
 checked in every run. The port checks allow each reset the latency that Resets gives.
+Once a core reset has reached the debug side, ``dbg_req_ready`` must stay low until the
+core side of the debug link could be up again, which the bench follows edge by edge from
+the domain's release. A second core reset that takes hold before then keeps the port down
+from the first.
 
 The random reset run takes its clocks from the seed: a bus period of 1.3 to 3.7 core
 periods (0.3 to 0.77 with ``+bus_fast``), a debug period of 2 to 6 core periods, and a
@@ -402,7 +417,10 @@ random first edge for each clock. ``+bus_ratio`` and ``+dbg_ratio`` fix the rati
 the power-up reset of Resets, each reset lasts two to forty cycles of its own clock
 (``+shortest_reset`` sets the lower end). It comes after a random wait, which in three
 cases of four ends shortly after a bus write, the last beat of a line or a debug request
-being offered. A debugger model sends one request at a time (halt, resume, read PC, read
+being offered. A core reset is one of three kinds, in equal shares: a plain one, one of
+two to six cycles followed by a request offered in the first debug cycle after it (half
+of them halts), and one followed by a second core reset that takes the domain back into
+reset while the link is coming up. A debugger model sends one request at a time (halt, resume, read PC, read
 register, read memory and write memory to four scratch words) and holds it until it is
 taken. The run checks:
 
@@ -411,7 +429,8 @@ taken. The run checks:
   debugger's writes, at most once.
 - every request taken gets exactly one answer unless the debug domain enters reset
   first, and the answer is zero, or while the core is halted the right code word, a PC
-  that holds still, and registers that hold still.
+  that holds still, and registers that hold still. A halt taken since the last core
+  reset began is answered with ``dbg_halted`` high.
 - a core found halted without a halt request stands at the workload's end, the core
   runs after a core reset, and a core halted by the debugger stays halted through a
   debug reset.
@@ -431,11 +450,14 @@ with its two reset synchronizers alone. Each of its 40 runs (``+seed=1`` to ``+s
 starts every flop at a random value, as at power-up, picks both clock periods between
 1 and 6 ns with random phases, holds both resets for the power-up time of Resets, and
 then applies 300 resets of one side, of the other or of both, some of them while the
-link is still coming up. It checks that the core end clears only while the far end is
-cleared, that neither end is up while cleared, that each end stops a cycle before its
-clear and comes up a cycle after it, that an end comes up only after a clear that
-followed its domain's last reset (and, for the far end, the last core reset), and that
-the link is up again within twelve cycles of each clock after the last release.
+link is still coming up and some a second core reset timed to take hold while the core
+end waits to come up (a run with none of these fails). It checks that the core end
+clears only while the far end is cleared, that neither end is up while cleared, that
+each end stops a cycle before its clear and comes up a cycle after it, that an end comes
+up only after a clear that followed its domain's last reset (and, for the far end, the
+last core reset), that the far end comes up only once the core end has been up since the
+far end's last clear, and that the link is up again within twelve cycles of each clock
+after the last release.
 
 ``make cpu_core-reset-check`` (``tools/reset_clear_check.py``) checks the structure
 that Resets relies on. It reads each size of the block with Yosys and traces the

@@ -221,11 +221,64 @@ always @(posedge rst_core_n)
 real core_clock_ns = 0.0;
 real debug_clock_ns = 0.0;
 
-function automatic bit core_reset_at_debug_port();
-  real core_period = core_clock_ns > 0.0 ? core_clock_ns : clk_sel ? 2.0 * period_ns : period_ns;
-  real debug_period = debug_clock_ns > 0.0 ? debug_clock_ns : 4.0 * period_ns;
-  return core_reset_low && $realtime - core_reset_time > 3.0 * core_period + 3.0 * debug_period;
+function automatic real core_period();
+  return core_clock_ns > 0.0 ? core_clock_ns : clk_sel ? 2.0 * period_ns : period_ns;
 endfunction
+
+function automatic real debug_period();
+  return debug_clock_ns > 0.0 ? debug_clock_ns : 4.0 * period_ns;
+endfunction
+
+function automatic bit core_reset_at_debug_port();
+  return core_reset_low && $realtime - core_reset_time > 3.0 * core_period() + 3.0 * debug_period();
+endfunction
+
+// core domain, two flops after the pin
+wire core_clock = clk_sel ? clk_bus : clk_core;
+bit  core_stage_up = 1'b0;
+bit  core_domain_up = 1'b0;
+bit  debug_link_down = 1'b0;
+int  bring_up_step = 0;
+int  bring_up_edges = 0;
+real bring_up_time = 0.0;
+
+// Once a core reset has reached the debug side, the port stays down until the core side of the
+// debug link is up again. That side drops its request a cycle after the core domain has left
+// reset, the debug side drops its acknowledge at the third clk_dbg edge after that, and the core
+// side can come up at the third core edge after that, with its domain still out of reset. The
+// steps below follow this earliest bring-up, edge by edge. A second core reset that takes the
+// domain back into reset before then, or at that very edge, keeps the port down from the first.
+always @(posedge core_clock) begin
+  core_domain_up = core_stage_up;
+  core_stage_up  = rst_core_n;
+  if (core_reset_at_debug_port())
+    debug_link_down = 1'b1;
+  if (!core_domain_up)
+    bring_up_step = 0;
+  else if (bring_up_step == 0)
+    bring_up_step = 1;
+  else if (bring_up_step == 1) begin
+    bring_up_step  = 2;
+    bring_up_edges = 0;
+    bring_up_time  = $realtime;
+  end else if (bring_up_step == 3 && $realtime > bring_up_time) begin
+    bring_up_edges++;
+    if (bring_up_edges == 3) begin
+      bring_up_step   = 4;
+      debug_link_down = 1'b0;
+    end
+  end
+end
+
+always @(posedge clk_dbg)
+  if (bring_up_step == 2 && $realtime > bring_up_time) begin
+    bring_up_edges++;
+    if (bring_up_edges == 3) begin
+      bring_up_step  = 3;
+      bring_up_edges = 0;
+      bring_up_time  = $realtime;
+    end
+  end
 
 always @(negedge clk_bus) begin
   logic ready;
@@ -293,8 +346,12 @@ always @(posedge clk_dbg)
 always @(negedge clk_dbg) begin
   if (dbg_reset_edges >= 2 && (dbg_req_ready || dbg_rsp_valid))
     fail("debug port active during debug reset");
-  if (core_reset_at_debug_port() && dbg_req_ready)
-    fail("debug port ready during core reset");
+  if (core_reset_at_debug_port())
+    debug_link_down = 1'b1;
+  if (debug_link_down && dbg_req_ready)
+    fail(core_reset_at_debug_port() ? "debug port ready during core reset"
+         : core_reset_low ? "debug port ready during a second core reset, before the link was up after the first"
+         : "debug port ready after a core reset before the debug link was up again");
   if (!rst_dbg_n) begin
     debug_accepted = 0;
     debug_answered = 0;
@@ -561,19 +618,161 @@ task automatic run_reset_core_debug();
   wait_writes(5);
   expect_debug(OP_HALT, '0, '0, '0, "halt");
 
-  // The core is reset while it fetches a line for a debug read; the read is answered with zero.
+  // The core is reset while it fetches a line for a debug read. The read is kept through the
+  // reset and answered with zero once the link is up, since the core then runs.
   @(negedge clk_dbg);
   debug_send(OP_READ_MEMORY, UNCACHED_ADDR, '0);
   rst_core_n = 1'b0;
   restart_allowed = 1'b1;
+  repeat (8) begin
+    @(negedge clk_dbg);
+    if (dbg_rsp_valid)
+      fail("debug read cut off by a core reset was answered while the reset was held");
+  end
+  rst_core_n = 1'b1;
   debug_receive(data);
   if (data != '0)
     fail("debug read cut off by a core reset was not answered with zero");
-  repeat (2) @(negedge clk_dbg);
-  rst_core_n = 1'b1;
   repeat (4) @(negedge clk_dbg);
   if (dbg_halted)
     fail("core still halted after its reset");
+  final_checks();
+endtask
+
+// core resets close to the debug clock
+
+// Reset pins change a tenth of a core cycle after a core clock edge, as a pin driven from
+// another clock would, and the runs below use mode func. Core edges fall on the edges of
+// clk_dbg here, so a phase is counted in core edges after a clk_dbg edge.
+task automatic after_core_edges(input int count);
+  repeat (count) @(posedge clk_core);
+  #(period_ns * 0.1);
+endtask
+
+// Raise a request at once rather than on a falling edge. The port's ready only changes on a
+// rising edge of clk_dbg, so its level now is what the next rising edge sees.
+task automatic debug_offer(input logic [2:0] op);
+  int wait_cycles = 0;
+  dbg_req_valid = 1'b1;
+  dbg_req_op    = op;
+  dbg_req_addr  = '0;
+  dbg_req_wdata = '0;
+  while (!dbg_req_ready) begin
+    @(negedge clk_dbg);
+    if (++wait_cycles > 20000)
+      fail("debug request never taken");
+  end
+  @(posedge clk_dbg);
+  @(negedge clk_dbg);
+  dbg_req_valid = 1'b0;
+endtask
+
+// Where the halt goes in after a reset ends: with the rise of rst_core_n or just after the
+// core domain has left reset, and either at once or just after the next rising edge of clk_dbg.
+task automatic offer_halt_after_reset(input int point);
+  if (point >= 2)
+    after_core_edges(2);
+  if (point % 2 == 1) begin
+    @(posedge clk_dbg);
+    #(period_ns * 0.1);
+  end
+  debug_offer(OP_HALT);
+endtask
+
+// The halt must be answered once, with dbg_halted already high, and the core must stay
+// halted inside its program. A halt that arrives before the first fetch has returned leaves
+// the PC at zero, which a PC read while running also gives, so dbg_halted must stay high too.
+task automatic expect_held_halt(input string what);
+  logic [XLEN-1:0] first;
+  logic [XLEN-1:0] second;
+  int wait_cycles = 0;
+
+  while (!dbg_rsp_valid) begin
+    @(negedge clk_dbg);
+    if (++wait_cycles > 2000)
+      fail($sformatf("%s: halt never answered", what));
+  end
+  if (!dbg_halted)
+    fail($sformatf("%s: halt answered with dbg_halted low", what));
+  if (dbg_rsp_data != '0)
+    fail($sformatf("%s: halt answered with %h", what, dbg_rsp_data));
+  @(negedge clk_dbg);
+
+  debug(OP_READ_PC, '0, '0, first);
+  debug(OP_READ_PC, '0, '0, second);
+  if (first[1:0] != 2'b00 || first >= XLEN'(PROGRAM_WORDS * STRB) || second != first || !dbg_halted)
+    fail($sformatf("%s: core not held after the halt (pc %h, then %h, dbg_halted %b)", what, first, second, dbg_halted));
+  if (debug_accepted != debug_answered)
+    fail($sformatf("%s: %0d debug requests but %0d answers", what, debug_accepted, debug_answered));
+endtask
+
+task automatic short_core_reset(input int cycles, input int phase, input int point);
+  string what = $sformatf("core reset of %0d cycles from core edge %0d after a debug edge, halt at point %0d",
+                          cycles, phase + 1, point);
+  @(posedge clk_dbg);
+  #(period_ns * 0.1);
+  after_core_edges(phase + 1);
+  rst_core_n = 1'b0;
+  restart_allowed = 1'b1;
+  after_core_edges(cycles);
+  rst_core_n = 1'b1;
+  offer_halt_after_reset(point);
+  expect_held_halt(what);
+endtask
+
+// Every core reset of 2 to 6 cycles, at each core edge of a debug cycle, followed by a halt
+// at each point of offer_halt_after_reset. Most of these resets end before they reach the
+// debug side. The reset of 2 cycles from the second core edge with the halt at point 3 is
+// the case of a debugger that halts the core in the first debug cycle after the core domain
+// has left reset.
+task automatic run_reset_core_short();
+  start_block();
+  wait_writes(3);
+  expect_debug(OP_HALT, '0, '0, '0, "halt");
+  for (int cycles = 2; cycles <= 6; cycles++)
+    for (int phase = 0; phase < 4; phase++)
+      for (int point = 0; point < 4; point++)
+        short_core_reset(cycles, phase, point);
+  expect_debug(OP_RESUME, '0, '0, '0, "resume");
+  final_checks();
+endtask
+
+// A second core reset that takes the domain back into reset gap cycles after it left the first,
+// while the link is still coming up. The port must stay down from the time the first reached
+// the debug side until the link is up after the second, which the port check in every run
+// watches. The halt after the second must then complete normally.
+task automatic double_core_reset(input int first_cycles, input int gap, input int second_cycles, input int phase,
+                                 input int point);
+  string what = $sformatf("core resets of %0d and %0d cycles %0d cycles apart from core edge %0d, halt at point %0d",
+                          first_cycles, second_cycles, gap, phase + 1, point);
+  @(posedge clk_dbg);
+  #(period_ns * 0.1);
+  after_core_edges(phase + 1);
+  rst_core_n = 1'b0;
+  restart_allowed = 1'b1;
+  after_core_edges(first_cycles);
+  if (!debug_link_down)
+    fail($sformatf("%s: first reset never reached the debug port", what));
+  rst_core_n = 1'b1;
+  after_core_edges(gap);
+  rst_core_n = 1'b0;
+  after_core_edges(second_cycles);
+  rst_core_n = 1'b1;
+  offer_halt_after_reset(point);
+  expect_held_halt(what);
+endtask
+
+// The pair of 18 and 17 cycles, 2 apart from the second core edge, brings the domain out of
+// reset for two cycles. The pair of 20 and 17 cycles, 3 apart, has the second reset one cycle
+// after the domain has left the first, with the halt in the first debug cycle after it ends.
+task automatic run_reset_core_twice();
+  start_block();
+  wait_writes(3);
+  expect_debug(OP_HALT, '0, '0, '0, "halt");
+  for (int phase = 0; phase < 4; phase++)
+    for (int gap = 1; gap <= 18; gap++)
+      double_core_reset(gap % 2 == 0 ? 18 : 20, gap, 17, phase, gap == 3 ? 3 : (phase + gap) % 4);
+  expect_debug(OP_RESUME, '0, '0, '0, "resume");
   final_checks();
 endtask
 
@@ -714,6 +913,8 @@ initial begin
     "debug":      run_debug();
     "reset_core": run_reset_core();
     "reset_core_debug": run_reset_core_debug();
+    "reset_core_short": run_reset_core_short();
+    "reset_core_twice": run_reset_core_twice();
     "reset_bus":  run_reset_bus();
     "reset_bus_stores": run_reset_bus_stores();
     "reset_dbg":  run_reset_dbg();

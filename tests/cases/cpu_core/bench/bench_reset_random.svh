@@ -89,6 +89,7 @@ bit      old_relaxed = 1'b0;
 bit      old_draining = 1'b0;
 int      writes_since_core_reset = 0;
 int      stream_skip = 0;
+int      old_skip = 0;
 int      losses_seen = 0;
 places_t last_places;
 int  bus_transfers = 0;
@@ -142,11 +143,11 @@ endtask
 bit advance_exact;
 bit advance_lost;
 
-function automatic places_t advance(input places_t places, input bit relaxed);
+function automatic places_t advance(input places_t places, input bit relaxed, input int skip_max);
   advance = '0;
   for (int place = 0; place < EXPECTED_WRITES; place++)
     if (places[place])
-      for (int skip = 0; skip <= stream_skip && place + skip < EXPECTED_WRITES; skip++)
+      for (int skip = 0; skip <= skip_max && place + skip < EXPECTED_WRITES; skip++)
         if (skip == 0 && !relaxed ? write_matches(place) : place_matches(place + skip)) begin
           advance[place + skip + 1] = 1'b1;
           advance_exact |= skip == 0;
@@ -180,10 +181,12 @@ endfunction
 // After a core reset the writes still queued from the old run drain first (at most
 // DRAIN_MAX of them, none once a bus reset has taken hold) and the new run starts the
 // list again. Which writes were old is open until the list tells, so there is one guess
-// for each number of old writes.
+// for each number of old writes. The old run keeps its own allowance for lost stores, since
+// the last core reset clears the new run's.
 task automatic start_run();
   old_places   = run_places() | (old_draining ? old_places : '0);
   old_relaxed  = run_relaxed() || old_draining && old_relaxed;
+  old_skip     = old_draining && old_skip > stream_skip ? old_skip : stream_skip;
   old_draining = 1'b1;
   writes_since_core_reset = 0;
   for (int split = 0; split <= DRAIN_MAX; split++)
@@ -199,14 +202,14 @@ task automatic check_program_write();
   for (int split = 0; split <= DRAIN_MAX; split++)
     if (split_valid[split]) begin
       advance_lost = 1'b0;
-      split_places[split]  = advance(split_places[split], split_relaxed[split]);
+      split_places[split]  = advance(split_places[split], split_relaxed[split], stream_skip);
       split_relaxed[split] = split_relaxed[split] || advance_lost;
       split_valid[split]   = split_places[split] != '0;
     end
 
   if (old_draining) begin
     advance_lost = 1'b0;
-    old_places  = advance(old_places, old_relaxed);
+    old_places  = advance(old_places, old_relaxed, old_skip);
     old_relaxed = old_relaxed || advance_lost;
     writes_since_core_reset++;
     old_draining = old_places != '0 && writes_since_core_reset <= DRAIN_MAX;
@@ -224,8 +227,10 @@ task automatic check_program_write();
                    bus_write_text(), places_text(last_places), stream_skip));
   if (!advance_exact)
     losses_seen++;
-  if (rst_bus_n)
+  if (rst_bus_n) begin
     stream_skip = 0;
+    old_skip    = 0;
+  end
 
   // The memory model is reset with the pin, so a write that the block still puts out
   // before its own bus reset takes hold is lost there.
@@ -460,7 +465,12 @@ task automatic close_request(input logic [XLEN-1:0] data);
         fail($sformatf("%s answered with %h instead of zero", what, data));
   endcase
 
-  if (!disturbed && open_op == OP_HALT) begin
+  // A halt taken since the last core reset began is carried out after that reset, however
+  // early it was taken, so the core is halted when it is answered. One taken before it may
+  // have been answered on its way into the reset, and the view stays unknown.
+  if (open_epoch == core_epoch && open_op == OP_HALT) begin
+    if (!dbg_halted)
+      fail($sformatf("%s answered with dbg_halted low", what));
     enter_view(VIEW_HELD);
     halts_held++;
   end
@@ -529,6 +539,11 @@ end
 
 bit stress_traffic = 1'b0;
 bit sender_idle = 1'b1;
+// A reset episode can park the sender between requests and release it with a request of
+// its choice at a moment of its choice.
+bit sender_hold = 1'b0;
+bit sender_parked = 1'b0;
+bit sender_halts = 1'b0;
 
 task automatic check_halted_pin();
   if (view == VIEW_HELD && rst_dbg_n && rst_core_n && !dbg_halted && now_ps() - view_since_ps > 8 * dbg_period_ps
@@ -579,9 +594,18 @@ task automatic debug_traffic();
     bit hold_through_reset;
 
     sender_idle = 1'b0;
-    @(negedge clk_dbg);
-    check_halted_pin();
-    choose_request(op, addr, wdata);
+    if (sender_hold) begin
+      sender_parked = 1'b1;
+      wait (!sender_hold);
+      sender_parked = 1'b0;
+      choose_request(op, addr, wdata);
+      if (sender_halts)
+        op = OP_HALT;
+    end else begin
+      @(negedge clk_dbg);
+      check_halted_pin();
+      choose_request(op, addr, wdata);
+    end
     hold_through_reset = random_below(2) == 0;
     request_taken  = 1'b0;
     request_closed = 1'b0;
@@ -668,12 +692,14 @@ task automatic assert_reset(input int kind);
       core_fall_ps = now_ps();
       core_epoch++;
       enter_view(VIEW_UNKNOWN);
-      halt_since_core_reset = 1'b0;
+      // An open halt is kept through the reset and may halt the core after it.
+      halt_since_core_reset = request_open && open_op == OP_HALT;
       start_run();
     end
     RESET_BUS: begin
       rst_bus_n = 1'b0;
       stream_skip += STORES_LOST_MAX;
+      old_skip    += STORES_LOST_MAX;
     end
     default:
       rst_dbg_n = 1'b0;
@@ -744,11 +770,38 @@ task automatic check_core_runs();
     fail("core still halted after its reset");
 endtask
 
+int second_core_resets = 0;
+int requests_after_reset = 0;
+
+task automatic park_sender();
+  sender_hold = 1'b1;
+  wait (sender_parked);
+endtask
+
+// The parked sender raises its request in the first debug cycle after a core reset ends:
+// with the rise of the pin or just after the core domain has left reset, and either at once
+// or just after the next rising edge of clk_dbg. Half of these requests are halts.
+task automatic request_after_reset();
+  int point = random_below(4);
+  if (point >= 2)
+    repeat (2) @(posedge core_clock);
+  if (point % 2 == 1)
+    @(posedge clk_dbg);
+  wait_ps_odd(0);
+  sender_halts = random_below(2) == 0;
+  sender_hold  = 1'b0;
+  requests_after_reset++;
+  if (stress_trace)
+    $display("%0d ps: request %0d after the core reset%s", now_ps(), point, sender_halts ? ", a halt" : "");
+endtask
+
 task automatic reset_episode(input int number);
   int     kind;
   int     trigger;
+  int     shape;
   longint own_period_ps;
   longint length_ps;
+  longint gap_ps;
   bit     at_end;
 
   // A core that has stopped at its end, or may be left halted, is mostly restarted.
@@ -776,12 +829,34 @@ task automatic reset_episode(input int number);
     end
   endcase
 
-  length_ps = random_span(shortest_reset * own_period_ps, 40 * own_period_ps);
+  // A core reset is one of three shapes: a plain one, a short one followed by a debug request
+  // in its first cycle, or one followed by a second while the link is coming up.
+  shape = kind == RESET_CORE ? random_below(3) : 0;
+  length_ps = shape == 1 ? random_span(shortest_reset * own_period_ps, (shortest_reset > 6 ? shortest_reset : 6) * own_period_ps)
+                         : random_span(shortest_reset * own_period_ps, 40 * own_period_ps);
+  if (shape == 1 || shape == 2 && random_below(2) == 0)
+    park_sender();
   $display("reset %0d: %s reset at %0d ps for %0d ps%s, bus ready %0d%%", number, reset_name(kind), now_ps(), length_ps,
            trigger_text(trigger), ready_percent);
   assert_reset(kind);
   wait_ps_odd(length_ps);
   release_reset(kind);
+
+  // The second reset takes the core domain back into reset before the core side of the link
+  // could be up, or a little after.
+  if (shape == 2) begin
+    gap_ps    = random_span(cpu_period_ps, 4 * cpu_period_ps + 3 * dbg_period_ps);
+    length_ps = random_span(shortest_reset * cpu_period_ps, 40 * cpu_period_ps);
+    wait_ps_odd(gap_ps);
+    $display("reset %0d: second core reset at %0d ps for %0d ps, %0d ps after the first ended", number, now_ps(), length_ps,
+             gap_ps);
+    assert_reset(RESET_CORE);
+    second_core_resets++;
+    wait_ps_odd(length_ps);
+    release_reset(RESET_CORE);
+  end
+  if (sender_hold)
+    request_after_reset();
 
   if (kind == RESET_CORE)
     check_core_runs();
@@ -908,8 +983,10 @@ task automatic run_reset_random();
   wait_ps_odd(300 * cpu_period_ps);
   finish_stress();
 
-  $display("resets: %0d core, %0d bus, %0d debug; %0d bus writes after lost stores",
-           resets_of_kind[RESET_CORE] - 1, resets_of_kind[RESET_BUS], resets_of_kind[RESET_DEBUG], losses_seen);
+  $display("resets: %0d core (%0d of them second ones while the link came up), %0d bus, %0d debug; %0d bus writes after lost stores",
+           resets_of_kind[RESET_CORE] - 1, second_core_resets, resets_of_kind[RESET_BUS], resets_of_kind[RESET_DEBUG],
+           losses_seen);
+  $display("debug: %0d requests in the first cycle after a core reset", requests_after_reset);
   $display("debug: %0d requests taken, %0d lost to debug resets, %0d nonzero answers, %0d halts held; %0d bus transfers",
            requests_taken, requests_lost, nonzero_answers, halts_held, bus_transfers);
   if (unknown_data_samples > 0 || unknown_registers > 0)

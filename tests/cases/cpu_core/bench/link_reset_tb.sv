@@ -81,16 +81,28 @@ module link_reset_tb;
   end
 
   // An end comes up only after a clear that followed its own domain's last reset, and the far end also
-  // after a clear that followed a core reset once that reset has had time to reach it.
+  // after a clear that followed a core reset once that reset has had time to reach it. The far end comes
+  // up only once the core end has been up since the far end's last clear.
   real  main_reset_start = 0.0, far_reset_start = 0.0;
   real  main_cleared_at = -1.0, far_cleared_at = -1.0;
   logic main_reset_q = 1'b0, far_reset_q = 1'b0;
   logic main_up_seen = 1'b0, far_up_seen = 1'b0;
+  logic main_up_since_far_clear = 1'b0;
+  logic main_up_since_reset = 1'b0;
+  int   waiting_resets = 0;
 
   always @(main_clk or far_clk) begin
     #0.002;
-    if (!main_rst_n && !main_reset_q)
-      main_reset_start = $realtime;
+    // A second core reset that takes hold after the core end's clear was released, before it was up
+    if (settled && !main_rst_n && !main_reset_q && main_cleared_at > main_reset_start && main_clear_n
+        && !main_up_since_reset)
+      waiting_resets++;
+    if (!main_rst_n && !main_reset_q) begin
+      main_reset_start    = $realtime;
+      main_up_since_reset = 1'b0;
+    end
+    if (main_up)
+      main_up_since_reset = 1'b1;
     if (!far_rst_n && !far_reset_q)
       far_reset_start = $realtime;
     if (!main_rst_n && !far_rst_n)
@@ -101,6 +113,10 @@ module link_reset_tb;
       main_cleared_at = $realtime;
     if (!far_clear_n)
       far_cleared_at = $realtime;
+    if (!far_clear_n)
+      main_up_since_far_clear = 1'b0;
+    else if (main_up)
+      main_up_since_far_clear = 1'b1;
     if (settled && main_up && !main_up_seen && main_cleared_at < main_reset_start)
       fail("core end up without a clear since its reset");
     if (settled && far_up && !far_up_seen && far_cleared_at < far_reset_start)
@@ -108,15 +124,19 @@ module link_reset_tb;
     if (settled && far_up && !far_up_seen && far_cleared_at < main_reset_start
         && $realtime > main_reset_start + 4.0 * (main_period + far_period))
       fail("far end up without a clear since the core reset");
+    if (settled && far_up && !far_up_seen && !main_up_since_far_clear)
+      fail("far end up before the core end had come up since the far end's clear");
     main_up_seen = main_up;
     far_up_seen  = far_up;
   end
 
-  // Power-up as the specification asks, then 300 resets of one side, the other or both. After each, the
-  // link must be up within ten cycles of each clock of the last release.
+  // Power-up as the specification asks, then 300 resets of one side, the other or both, some of them a
+  // second core reset timed to take hold while the core end waits to come up. After each, the link must be
+  // up within twelve cycles of each clock of the last release.
   initial begin
     real release_time;
     int  rounds;
+    int  shape;
 
     fork
       begin #(20.0 * slow_period + ($urandom % 10) * main_period); main_pin = 1'b1; end
@@ -127,12 +147,13 @@ module link_reset_tb;
     for (rounds = 0; rounds < 300; rounds++) begin
       while (!(main_up && far_up)) begin
         #0.05;
-        if ($realtime - release_time > 10.0 * (main_period + far_period) + 0.1)
-          fail($sformatf("link not up ten cycles of each clock after the release (core %b, far %b)", main_up, far_up));
+        if ($realtime - release_time > 12.0 * (main_period + far_period) + 0.1)
+          fail($sformatf("link not up twelve cycles of each clock after the release (core %b, far %b)", main_up, far_up));
       end
 
       #(($urandom % 20) * (main_period + far_period) / 7.0);
-      case ($urandom % 4)
+      shape = $urandom % 5;
+      case (shape)
         0: begin
           main_pin = 1'b0;
           #((2 + $urandom % 20) * main_period + ($urandom % 10) / 13.0);
@@ -152,7 +173,7 @@ module link_reset_tb;
           #((2 + $urandom % 9) * far_period);
           far_pin = 1'b1;
         end
-        default: begin
+        3: begin
           far_pin = 1'b0;
           #((2 + $urandom % 3) * far_period);
           far_pin = 1'b1;
@@ -161,10 +182,25 @@ module link_reset_tb;
           #((2 + $urandom % 3) * main_period);
           main_pin = 1'b1;
         end
+        // The core end waits from about three core cycles after the release until the far end's
+        // acknowledge has fallen, three far and three core cycles later.
+        default: begin
+          main_pin = 1'b0;
+          #((2 + $urandom % 20) * main_period + ($urandom % 10) / 13.0);
+          main_pin = 1'b1;
+          #(($urandom % 1000) / 1000.0 * (4.0 * main_period + 3.0 * far_period));
+          main_pin = 1'b0;
+          #((2 + $urandom % 20) * main_period + ($urandom % 10) / 13.0);
+          main_pin = 1'b1;
+        end
       endcase
       release_time = $realtime;
     end
-    $display("BENCH PASS");
+    $display("%0d second core resets took hold while the core end waited to come up", waiting_resets);
+    if (waiting_resets == 0)
+      fail("no second core reset took hold while the core end waited to come up");
+    else
+      $display("BENCH PASS");
     $finish;
   end
 

@@ -24,7 +24,7 @@ if [ "$config" = link ]; then
   initial="--x-initial unique"
   link_runs=$(seq 1 40 | sed 's/.*/+seed=& +verilator+rand+reset+2 +verilator+seed+&/' | paste -sd';')
 fi
-runs=${RUNS:-${link_runs:-"+test=program;+test=program +seed=2 +ready=15;+test=mode_bus;+test=debug;+test=reset_core;+test=reset_core +bus_clock;+test=reset_core_debug;+test=reset_bus;+test=reset_bus_stores;+test=reset_dbg;+test=step;+test=step +seed=3 +ready=20;+test=step +bus_clock;+test=misc_mem;+test=reset_random +seed=1;+test=reset_random +seed=2;+test=reset_random +seed=3 +bus_fast;+test=reset_random +seed=4 +bus_clock;+test=reset_random +seed=5 +resets=64"}}
+runs=${RUNS:-${link_runs:-"+test=program;+test=program +seed=2 +ready=15;+test=mode_bus;+test=debug;+test=reset_core;+test=reset_core +bus_clock;+test=reset_core_debug;+test=reset_core_short;+test=reset_core_twice;+test=reset_bus;+test=reset_bus_stores;+test=reset_dbg;+test=step;+test=step +seed=3 +ready=20;+test=step +bus_clock;+test=misc_mem;+test=reset_random +seed=1;+test=reset_random +seed=2;+test=reset_random +seed=3 +bus_fast;+test=reset_random +seed=4 +bus_clock;+test=reset_random +seed=5 +resets=64"}}
 
 mkdir -p "$build"
 # shellcheck disable=SC2086
