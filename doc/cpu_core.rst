@@ -206,7 +206,8 @@ runs, and a port follows its own domain's reset from that second edge on. At pow
 the three resets must be asserted together for at least 20 cycles of the slowest clock,
 with every clock running, so that the reset handshakes settle from whatever state their
 flops power up in. Until each clock has run two edges into the reset, the outputs are
-undefined. Every flop clear in the
+undefined, and until a link's first handshake has finished its two clears can come out
+of order, while both domains are still in reset. Every flop clear in the
 block comes from a flop on the clock of the flops that it clears, so no reset lands at
 an arbitrary phase of a clock that keeps running.
 

@@ -36,14 +36,25 @@ module link_reset_tb;
     forever #(far_period / 2.0) far_clk = !far_clk;
   end
 
-  // The flops power up at random. The order checks start once the link has been up after power-up, and the
-  // clear checks once both synchronized resets have been low together.
+  // The flops power up at random, so the checks start only once each clock has run two edges into the
+  // power-up reset. The order of the two clears is checked from the first link up after that, because a far
+  // clear started from a power-up state can leave an acknowledge that reaches the core end after the far end
+  // has left its clear, while both sides are still in the power-up reset.
+  int main_edges = 0, far_edges = 0;
   bit settled = 0;
   bit armed = 0;
   bit main_armed = 0, far_armed = 0;
 
+  always @(posedge main_clk)
+    if (main_edges < 2)
+      main_edges++;
+
+  always @(posedge far_clk)
+    if (far_edges < 2)
+      far_edges++;
+
   always @(main_clk or far_clk)
-    if (main_up && far_up)
+    if (settled && main_up && far_up)
       armed = 1;
 
   // order of the clears
@@ -51,9 +62,9 @@ module link_reset_tb;
     #0.001;
     if (armed && !main_clear_n && far_clear_n)
       fail("core end clears while the far end is not cleared");
-    if (armed && main_up && !main_clear_n)
+    if (settled && main_up && !main_clear_n)
       fail("core end up while cleared");
-    if (armed && far_up && !far_clear_n)
+    if (settled && far_up && !far_clear_n)
       fail("far end up while cleared");
   end
 
@@ -61,7 +72,7 @@ module link_reset_tb;
   logic main_up_q, far_up_q, main_clear_q, far_clear_q;
 
   always @(posedge main_clk) begin
-    main_armed <= armed;
+    main_armed <= settled;
     if (main_armed && !main_clear_n && main_clear_q && main_up_q)
       fail("core end cleared in the cycle after it was up");
     if (main_armed && main_up && !main_up_q && !main_clear_q)
@@ -71,7 +82,7 @@ module link_reset_tb;
   end
 
   always @(posedge far_clk) begin
-    far_armed <= armed;
+    far_armed <= settled;
     if (far_armed && !far_clear_n && far_clear_q && far_up_q)
       fail("far end cleared in the cycle after it was up");
     if (far_armed && far_up && !far_up_q && !far_clear_q)
@@ -105,7 +116,7 @@ module link_reset_tb;
       main_up_since_reset = 1'b1;
     if (!far_rst_n && !far_reset_q)
       far_reset_start = $realtime;
-    if (!main_rst_n && !far_rst_n)
+    if (!main_rst_n && !far_rst_n && main_edges == 2 && far_edges == 2)
       settled = 1;
     main_reset_q = !main_rst_n;
     far_reset_q  = !far_rst_n;
