@@ -198,3 +198,21 @@ check only (`runs/cpu_core/icarus_bench.md`).
 The bars are those of the rehearsal at cc11f49 to the last digit: standard-cell leakage at TT from 19,146 to
 11,998.5 nW (-37.3%), func/SS setup WNS from 70.66 to 70.84 ps and area from 1,393.6439 to 1,389.8968 um². Later commits changed
 documents and records only.
+
+## Rehearsal at commit 44e65e0 (debug-crossing mends)
+
+`.ci/run` ran with CI=true and an empty HOME in a fresh clone of commit 44e65e0, from an empty build folder, beside
+the full-size flow of the mended RTL (`runs/cpu_core/debug_link_mends.md`). The bench step now has 21 runs in each
+configuration.
+
+    ci: tools pass 1, resets pass 1, bench pass 37, tiny pass 142, unit pass 471 (933 tests), flow pass 1355,
+    spef pass 3, faults pass 122, judge-start pass 191, pass1 pass 1135, coverage pass 0, pass2 pass 1146,
+    changes pass 0, judge pass 234, null pass 427, judge-null pass 194, bars pass 1; 52 minutes in all
+    17 passed, 0 failed
+
+The reduced start of the mended RTL has SS setup WNS +85.8 ps (8.6%), FF hold WNS +12.8 ps, standard-cell leakage
+17,184.9 nW at TT and 1,386.6 um². Each pass kept its routed edits after one clean routing round with no own null
+edit: 1,013 flavor steps, 35 downsizes, 42 flavor steps with a downsize and 14 removals; 14 hold cells considered and
+none removed. The two change lists and reports were equal, and the bars were met with standard-cell leakage at TT
+from 17,184.9 to 10,545.2 nW (-38.6%), func/SS setup WNS from 85.80 to 86.27 ps and area from 1,386.6309 to
+1,382.3590 um². Commit 31b5acc after it changed the link bench's power-up arming, documents and records.
