@@ -146,31 +146,34 @@ Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, wh
 - The reduced core for CI is the same RTL with new parameter values (`doc/cpu_core.rst`): no multiplier, four
   registers and a two-entry request FIFO, about 10,000 cells after synthesis and 10,292 in the layout, with both
   caches and their four SRAMs, both clock modes, the three clocks and every crossing. The start that CI builds at
-  1000 ps from the mended RTL has SS setup WNS +70.7 ps (7.1%, inside the window), FF hold WNS +13.9 ps, standard-cell
-  leakage 19,146 nW at TT and 1,393.6 um², and the judge passes its 15 timing, layout and equivalence checks (CI
-  rehearsals at commits cc11f49 and f50531d). Run once by hand on a build of the first mended RTL (commit 86dbcbd, before the
+  1000 ps from the RTL of the debug-crossing mends has SS setup WNS +85.8 ps (8.6%, inside the window), FF hold WNS
+  +12.8 ps, standard-cell leakage 17,184.9 nW at TT and 1,386.6 um², and the judge passes its 15 timing, layout and
+  equivalence checks (CI rehearsal at commit 44e65e0). Run once by hand on a build of the first mended RTL (commit 86dbcbd, before the
   link's power-up guard and the slew margin), the judge's logic checks, crossings
   among them, passed as well.
-- The testbench's 19 runs pass in three configurations (full, the 32-bit datapath with the multiplier, and the
+- The testbench's 21 runs pass in three configurations (full, the 32-bit datapath with the multiplier, and the
   reduced core, whose workload on x0 to x3 ends on a multiply that must halt the core). The step and MISC-MEM runs
   failed on the RTL of the old baseline in every configuration, as did `make cpu_core-reset-check` with 30
-  offences (`runs/cpu_core/rtl_mends.md`); both pass on the mended RTL, and CI runs both. The link bench of one
-  reset handshake passes its 40 seeds from random power-up values (1,000 by hand) and failed 23 of them on a link
-  that leaves MAIN_WAIT too early. Five of the 19 runs reset one domain at a time at random, 24 times a run, under
-  random clock periods and phases with bus stalls and debug traffic (`+test=reset_random`); by hand they passed
-  800 seeds a configuration on the mended RTL, and they caught planted faults that delay the request FIFO's valid
-  or `dbg_req_ready` by 300 ps in 9 and 8 of 200 seeds.
-- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit f50531d, from an empty
-  build folder, passed all 17 steps in 73 minutes beside the full-size release chain (`runs/ci/rehearsal.md`).
-  Both passes kept their routed edits after one routing round and one own null edit (18 downsizes, 42 flavor
-  steps with a downsize, 13 removals), gave the same change list and report byte for byte, and compare found all
-  four bars met with standard-cell leakage at TT from 19,146 to 11,998.5 nW (-37.3%) and area from 1,393.6 to
-  1,389.9 um².
-- Unit tests: 933 pass on six workers in 12 minutes beside a full-size pass (CI rehearsal at commit f50531d), among them the
+  offences (`runs/cpu_core/rtl_mends.md`); both pass on the mended RTL, and CI runs both. `+test=reset_core_short`
+  (a halt after each core reset of 2 to 6 cycles, 80 cases) and `+test=reset_core_twice` (a second core reset
+  while the link comes up, 72 cases) failed on the RTL before the debug-crossing mends, as did four of the five
+  random reset runs and all 40 seeds of the link bench, whose new check wants the far end up only after the core
+  end (`runs/cpu_core/debug_link_mends.md`). The link bench passes its 40 seeds from random power-up values and
+  1,000 by hand at commit 31b5acc. Five of the 21 runs reset one domain at a time at random, 24 times a run, under
+  random clock periods and phases with bus stalls and debug traffic, with short core resets followed by a request
+  and second core resets during bring-up (`+test=reset_random`); they passed 150 seeds in each clock setting and
+  configuration (1,350 runs) at commit 44e65e0. On an earlier RTL they caught planted faults that delay the
+  request FIFO's valid or `dbg_req_ready` by 300 ps in 9 and 8 of 200 seeds.
+- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 44e65e0, from an empty
+  build folder, passed all 17 steps in 52 minutes beside the full-size flow (`runs/ci/rehearsal.md`). Both passes
+  kept their routed edits after one clean routing round with no own null edit (35 downsizes, 42 flavor steps with
+  a downsize, 14 removals), gave the same change list and report byte for byte, and compare found all four bars
+  met with standard-cell leakage at TT from 17,184.9 to 10,545.2 nW (-38.6%) and area from 1,386.6 to 1,382.4 um².
+- Unit tests: 933 pass on six workers in 8 minutes beside a full-size flow (CI rehearsal at commit 44e65e0), among them the
   tiny pass of the user guide end to end and the tests named in `doc/design_review.rst`; no test is marked as an
   expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
-  the faulty copy and passes on a clean one, in 207 s in the rehearsal at f50531d. A missed fault, a crash and a time-out were each seen
+  the faulty copy and passes on a clean one, in 122 s in the rehearsal at 44e65e0. A missed fault, a crash and a time-out were each seen
   to fail the run.
 - Hold cells are recognized from timing alone and counted in `summary.json` and `report.tsv` (specification, Hold
   cells; `test_hold_cells.py`, `test_spec_hold_cells.py`). A removal's hold estimate credits the driver's slower
@@ -201,6 +204,7 @@ Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, wh
 
 | item | state and reason |
 |---|---|
+| full-size layout of the debug-crossing mends | the full-size baseline and run release-65 above are of the RTL before the debug-crossing mends (sources of commit 7bcb7f4). A new layout of the mended RTL through the stock flow and the release chain on it (`make cpu_core-release` from a clean clone of commit 69efa03) had not finished when this README was written |
 | reduced block utilization | the reduced block for CI is placed at a CORE_UTILIZATION of 55, not at the 65% of the full block; it serves CI only and its figures are not release figures |
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
@@ -216,8 +220,8 @@ Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, wh
 | trims per endpoint | the limit of three trims counts per endpoint, scene and round. An endpoint broken at several scenes, or again after its third trim, can take more, and the whole batch is taken back when no move is linked to what broke |
 | admission estimate for removals | the decision estimate of a removal's merged net still reads short of the worker's timing (about 230 ps by a hand reckoning against the worker's 346 ps at the worst full-size pin, `runs/cpu_core/merged_net.md`), so such removals are admitted and then trimmed. The resistance of a net's path is taken as 2T/C, which lay between 0.49 and 1.99 times the extracted figure |
 | cpu_core resets | a domain enters reset at the second edge of its own clock after its pin falls, so its ports take transfers for up to two edges after the pin, and at power-up the outputs are undefined until each clock has run two edges into the reset; the three resets must then be held together for 20 cycles of the slowest clock so that the reset handshakes settle from their power-up values (`doc/cpu_core.rst`, Resets). This was found by a review from power-up states. The workload benches start every flop at 0 and do not see the first two edges; the link bench starts at random values, but a link without its power-up guard (`main_cleared`) passes it too. A bounded model check of the bus crossing from any power-up state passed to step 80 with that reset and failed with 8 edges of each clock; its harness is not committed and the bound covers about one handshake after the release (`runs/cpu_core/rtl_mends.md`) |
-| cpu_core bench | the bench runs in Verilator only. Icarus 13 needs a scratch copy with casts on enum conditionals, `$past` rewritten and two bench constructs changed, and on that copy all 19 runs of each configuration pass (`runs/cpu_core/icarus_bench.md`). Its earlier failure of `+test=misc_mem` on a core reset was a race in the bench, now mended. The `$past` assertion `answer_stable` fails in a four-state simulator when a register read answers an unknown word, since it compares with `==`. The bench's debug answer count is cleared on the reset pin rather than on the domain's reset, so a reset shorter than the two cycles that the specification asks for can fail it falsely |
-| cpu_core behaviour | a bus reset drops up to the request FIFO's depth plus one queued stores (five in the full block, three in the reduced). The bench resets the bus three bus cycles after the first write, so only two stores are queued there and a deeper FIFO than the configuration's would not be caught; the reduced testbench states NREG and the FIFO depth by hand |
+| cpu_core bench | the bench runs in Verilator only. Icarus 13 needs a scratch copy with casts on enum conditionals, `$past` rewritten and two bench constructs changed, and on that copy all 19 runs of each configuration passed before the debug-crossing mends (`runs/cpu_core/icarus_bench.md`); the two new runs and the changed random reset run were not run under Icarus. Its earlier failure of `+test=misc_mem` on a core reset was a race in the bench, now mended. The `$past` assertion `answer_stable` fails in a four-state simulator when a register read answers an unknown word, since it compares with `==`. The bench's debug answer count is cleared on the reset pin rather than on the domain's reset, so a reset shorter than the two cycles that the specification asks for can fail it falsely |
+| cpu_core behaviour | a bus reset drops up to the request FIFO's depth plus one queued stores (five in the full block, three in the reduced). The bench resets the bus three bus cycles after the first write, so only two stores are queued there and a deeper FIFO than the configuration's would not be caught; the reduced testbench states NREG and the FIFO depth by hand. A debug request that is open when a core reset reaches the debug side is kept and answered only after the link is up again, so the debugger waits as long as the core reset is held, and a halt sent just before a core reset halts the core after it (`doc/cpu_core.rst`, Resets) |
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
 | `spread_timer` | 0.01 ps, the measured 0.0005 ps rounded up to a hundredth, from two null edits of one block (`runs/cpu_core/spread_timer.md`). A design whose worst endpoint sits where the workers' and the judge's timers differ could need more |
@@ -228,4 +232,4 @@ Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, wh
 | workload activity | `power.activity` reads SAIF and `set_power_activity` files, not the judge's own `activity.tcl`, which must first be turned into `set_power_activity` lines (`runs/cpu_core_small/activity_leakage.md`). A cell whose state pins the file covers only in part keeps its mean figure, so a sparse file biases the ranking toward the cells it misses; nothing checks that the file is the block's workload (a testbench scope above the block matches nothing); SAIF `TB`, `IK` and `COND` records are refused, and names that collide once escapes are dropped have no rule (review rows S28, S30, S31). No pass has run with duties |
 | first timing dump after an apply | a second dump with no edit in between differs in 54 pin lines by about 0.01 ps (required times on one leaf clock buffer and some bus-interface flops and output buffers); the controller reads the first. Not traced (`runs/cpu_core/timing_exchange.md`) |
 | hold cells | no full-size hold cell has been removed: run release-65 considered 21 and kept 20 for `hold_margin` and gave one a flavor step (FF hold WNS +8.2 ps at the start and +7.9 ps on the output), and run full-s7 on the earlier layout kept all 19. A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
-| CI time | 73 minutes in the rehearsal at commit f50531d and 89 at commit cc11f49, each on a machine shared with the full-size release chain, of which each reduced pass took 31 and 42 minutes with one routing round and one own null edit, each a whole-die detailed route, so CI misses its aim of 20 minutes. The time-outs of the longest chain add up to 169 minutes |
+| CI time | 52 minutes in the rehearsal at commit 44e65e0 beside the full-size flow, and 73 at f50531d beside the release chain, so CI misses its aim of 20 minutes. The longest chain is the reduced flow (23 minutes, most of it detailed routing), a pass (19 minutes with one routing round, 31 at f50531d with an own null edit as well), the judge and the null edit. The time-outs of the longest chain add up to 169 minutes |
