@@ -45,7 +45,7 @@ reason = "lines of the two reset handshakes, which pass a domain's reset to the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_request_fifo.write_gray", "*u_request_fifo.read_gray", "*u_response_fifo.write_gray", "*u_response_fifo.read_gray", "*u_response_fifo.write_count[2]"]
+from = ["*u_request_fifo.write_gray", "*u_request_fifo.read_gray", "*u_response_fifo.write_gray", "*u_response_fifo.read_gray", "*u_response_fifo.write_count[2]", "*u_request_fifo.read_count[2]"]
 reason = "Gray pointers of the asynchronous FIFOs; where synthesis merged a Gray count's top bit with the binary count's, which is the same bit, the flop has the binary count's name"
 
 [[crossing]]
