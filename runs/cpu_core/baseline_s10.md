@@ -1,6 +1,6 @@
 # cpu_core baseline of run s10 (58.6% utilization, replaced)
 
-This baseline was frozen for release 1.0 and replaced by the baseline of `runs/cpu_core/baseline.md`, built from the
+This baseline was frozen for release 1.0 and replaced by the baseline of `runs/cpu_core/baseline_65.md`, built from the
 mended RTL at about 65% utilization. Its RTL had the three faults of `runs/cpu_core/rtl_mends.md`, and it was placed
 at a CORE_UTILIZATION of 58 (58.6% of the core with the SRAMs counted, 47.7% of the area that they leave).
 

@@ -23,7 +23,7 @@ The second sitting took 2 hours 14 minutes after the flow.
 
 ## Baseline
 
-The flow and the start are recorded in `runs/cpu_core/baseline.md`: 65.4% utilization, setup WNS +138.5 ps at
+The flow and the start are recorded in `runs/cpu_core/baseline_65.md`: 65.4% utilization, setup WNS +138.5 ps at
 func/SS (8.4%), FF hold WNS +8.2 ps, standard-cell leakage 71,137.5 nW at TT and 5,566.6 um² of standard cells.
 In the second sitting the judge on the start (run cpu_core-start, with the crossing list of commit 99a9c83) passed
 all 21 checks it ran, with the same figures as the first sitting's.

@@ -1,7 +1,7 @@
 # cpu_core RTL mends: single step before a trap, MISC-MEM decode, reset assertion across domains
 
 Three faults of the RTL behind the frozen baseline of run s10, each with a test that fails on that RTL and passes on
-the mended one. The layout was then built anew from the mended RTL (`runs/cpu_core/baseline.md`).
+the mended one. The layout was then built anew from the mended RTL (`runs/cpu_core/baseline_65.md`).
 
 ## Single step before ECALL or EBREAK
 
