@@ -219,7 +219,7 @@ Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, wh
 | post-route flavor restores | a pin over its limit on a net with flavor edits alone gets every flavor edit on the net back, the loads' included, where the driver's alone may do. A restore that would leave an endpoint exactly at its start slack is refused, and the pin then counts as unresolved. The final flavor round may take a restored cell's flavor step again, since nothing marks it |
 | trims per endpoint | the limit of three trims counts per endpoint, scene and round. An endpoint broken at several scenes, or again after its third trim, can take more, and the whole batch is taken back when no move is linked to what broke |
 | admission estimate for removals | the decision estimate of a removal's merged net still reads short of the worker's timing (about 230 ps by a hand reckoning against the worker's 346 ps at the worst full-size pin, `runs/cpu_core/merged_net.md`), so such removals are admitted and then trimmed. The resistance of a net's path is taken as 2T/C, which lay between 0.49 and 1.99 times the extracted figure |
-| cpu_core resets | a domain enters reset at the second edge of its own clock after its pin falls, so its ports take transfers for up to two edges after the pin, and at power-up the outputs are undefined until each clock has run two edges into the reset; the three resets must then be held together for 20 cycles of the slowest clock so that the reset handshakes settle from their power-up values (`doc/cpu_core.rst`, Resets). This was found by a review from power-up states. The workload benches start every flop at 0 and do not see the first two edges; the link bench starts at random values, but a link without its power-up guard (`main_cleared`) passes it too. A bounded model check of the bus crossing from any power-up state passed to step 80 with that reset and failed with 8 edges of each clock; its harness is not committed and the bound covers about one handshake after the release (`runs/cpu_core/rtl_mends.md`) |
+| cpu_core resets | a domain enters reset at the second edge of its own clock after its pin falls, so its ports take transfers for up to two edges after the pin, and at power-up the outputs are undefined until each clock has run two edges into the reset; the three resets must then be held together for 20 cycles of the slowest clock so that the reset handshakes settle from their power-up values (`doc/cpu_core.rst`, Resets). This was found by a review from power-up states. The workload benches start every flop at 0 and do not see the first two edges; the link bench starts at random values, but a link without its power-up guard (`main_cleared`) passes it too. A bounded model check of the bus crossing from any power-up state passed to step 80 with that reset and failed with 8 edges of each clock; its harness is not committed and the bound covers about one handshake after the release (`runs/cpu_core/rtl_mends.md`). A model check of one link alone (`tests/cases/cpu_core/formal/`, not in CI) proves that neither end is up while cleared and that each comes up only after a clear that followed its domain's last reset, but the order of the clears and the far end's coming up only after the core end hold only to step 87, about 24 cycles of each clock after power-up, and it failed the link before the debug-crossing mends at step 57 (`runs/cpu_core/link_model_check.md`) |
 | cpu_core bench | the bench runs in Verilator only. Icarus 13 needs a scratch copy with casts on enum conditionals, `$past` rewritten and two bench constructs changed, and on that copy all 19 runs of each configuration passed before the debug-crossing mends (`runs/cpu_core/icarus_bench.md`); the two new runs and the changed random reset run were not run under Icarus. Its earlier failure of `+test=misc_mem` on a core reset was a race in the bench, now mended. The `$past` assertion `answer_stable` fails in a four-state simulator when a register read answers an unknown word, since it compares with `==`. The bench's debug answer count is cleared on the reset pin rather than on the domain's reset, so a reset shorter than the two cycles that the specification asks for can fail it falsely |
 | cpu_core behaviour | a bus reset drops up to the request FIFO's depth plus one queued stores (five in the full block, three in the reduced). The bench resets the bus three bus cycles after the first write, so only two stores are queued there and a deeper FIFO than the configuration's would not be caught; the reduced testbench states NREG and the FIFO depth by hand. A debug request that is open when a core reset reaches the debug side is kept and answered only after the link is up again, so the debugger waits as long as the core reset is held, and a halt sent just before a core reset halts the core after it (`doc/cpu_core.rst`, Resets) |
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
