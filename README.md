@@ -37,9 +37,9 @@ The commands run from the repository's root, or from any folder with `PYTHONPATH
 `tests/cases/cpu_core/strathspey_full.toml` and `strathspey_small.toml` configure the two CPU core starts.
 
 Full-size results are rebuilt from a clean checkout with `make cpu_core-release`: the baseline flow
-(`make cpu_core-full`, 2 hours 7 minutes on 8 cores in run release-65 beside CI rehearsals), its parasitics, the
-judge on it, the survey, a pass, the null-edit reroute, the judge on both and the four bars (2 hours 14 minutes
-after the flow in run release-65, `runs/cpu_core/release_65.md`). Each step is also a target of its own (`mk/cpu_core.mk`), and
+(`make cpu_core-full`, 71 minutes on 8 cores in run release-mends beside a CI rehearsal), its parasitics, the
+judge on it, the survey, a pass, the null-edit reroute, the judge on both and the four bars (about 2 hours after
+the flow in run release-mends, `runs/cpu_core/release_mends.md`). Each step is also a target of its own (`mk/cpu_core.mk`), and
 `build/cpu_core/release_times.log` gives each step's start.
 
 ## Testing
@@ -76,40 +76,45 @@ counted in CI's closing line. Any other failing step fails CI. Each listed step 
 Figures below come from the runs recorded in `runs/`, made at the commits they name. This README was last
 brought up to date at the commit that contains it.
 
-### Full-size result (run release-65)
+### Full-size result (run release-mends)
 
-The full-size baseline is the mended RTL through the stock flow at **65.4% utilization** (the judge's figure;
-`runs/cpu_core/baseline.md`, sources of commit 7bcb7f4). `make cpu_core-release` built it from a clean clone and
-ran the pass, the null edit, the judges and the bars on it with the code of commit 3dddb8d (run release-65,
-`runs/cpu_core/release_65.md`). The pass took 87 minutes and kept its routed edits after one clean routing round
-(5,305 flavor steps, 469 downsizes of which 350 with a flavor step, 152 buffer removals, no hold cell removed), and the judge passed all 21 timing,
-layout, logic and deck checks on the start, the output and the null edit of the pass's 761 nets. `strathspey
-compare` finds all four bars met:
+The full-size baseline is the RTL of the debug-crossing mends through the stock flow at **65.4% utilization** (the
+judge's figure; `runs/cpu_core/baseline.md`, sources of commit 69efa03). `make cpu_core-release` built it from a
+clean clone and ran the pass, the null edit, the judges and the bars on it, the judges with the crossing list of
+commit 128a9c8 (run release-mends, `runs/cpu_core/release_mends.md`). The pass took 94 minutes. After two routing
+rounds and its own null edit, two edited endpoints at func/SS, the block's worst, were 2.4 ps short of their
+levels, so the pass fell back to flavor moves on the start (6,357 flavor steps, no downsize or removal, 6 hold
+cells considered and none removed). The judge passed all 21 timing, layout, logic and deck checks on the start, the
+output and the null edit of the pass's 746 nets. `strathspey compare` finds all four bars met:
 
 | bar | start | output | result |
 |---|---|---|---|
-| standard-cell leakage at TT | 71,137.5 nW | 37,946.6 nW (-46.7%, at most -10% asked) | met |
-| setup WNS and TNS, every mode and corner | func/SS 138.51 ps | 139.81 ps (null-edit spread 0.01 ps) | met, closest func/FF: 772.98 against 771.11 allowed |
+| standard-cell leakage at TT | 85,307.3 nW | 40,793.4 nW (-52.2%, at most -10% asked) | met |
+| setup WNS and TNS, every mode and corner | func/SS 120.21 ps | 120.25 ps (null-edit spread 0.49 ps) | met, closest func/FF: 759.10 against 758.87 allowed |
 | hold, slew and capacitance violations | none | none | met |
-| standard-cell area | 5,566.6 um² | 5,527.1 um² | met |
-| utilization (judge's `utilisation_pct`) | 65.4% | 65.1% | about 65% asked of the start |
+| standard-cell area | 5,566.1 um² | 5,566.1 um² | met |
+| utilization (judge's `utilisation_pct`) | 65.4% | 65.4% | about 65% asked of the start |
 
-The pass spent 62.2 minutes outside the router and the
-extractor, against the specification's aim of 40 (see the known issues), and its process tree peaked at 17.91 GB
-against 24 GB. Replayed on the start, its change list gives the pass's netlist and DEF byte for byte.
+The pass spent about 51 minutes outside the router and the extractor, against the specification's aim of 40 (see
+the known issues), and its process tree peaked at 19.44 GB against 24 GB. Replayed on the start, its change list
+gives the pass's netlist and DEF byte for byte.
 
-Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, which this baseline replaces
-(58.6% utilization, RTL before the mends, `runs/cpu_core/release.md`).
+Run release-65 (code of commit 3dddb8d, `runs/cpu_core/release_65.md`) met the same four bars on the layout of the
+RTL before the debug-crossing mends (`runs/cpu_core/baseline_65.md`), with leakage -46.7% and its routed edits
+kept (469 downsizes, 152 removals). Release 1.0 (commit 9a65136) met them on the layout of run s10 (58.6%
+utilization, `runs/cpu_core/release.md`).
 
 ### Met
 
-- The full-size cpu_core baseline is frozen (`runs/cpu_core/baseline.md`, run release-65, sources of commit
-  7bcb7f4): the mended RTL at **65.4% utilization** (the judge's figure; 64.7% by the cells' and SRAMs' areas over
-  the core's 13,316.7 um²). The judge passed all 21 timing, layout, logic and deck checks it ran (run
-  cpu_core-start of release-65, with the crossing list of commit 99a9c83), with slow-corner setup
-  WNS +138.5 ps (8.4% of 1650 ps, inside the 5 to 10% window), FF hold WNS +8.2 ps, no slew or capacitance
-  violation, 43,284 cells after synthesis, standard-cell leakage 71,137.5 nW at TT and standard-cell area
-  5,566.6 um². The flow has no ECO or metal patch for this layout or the one it replaced.
+- The full-size cpu_core baseline is frozen (`runs/cpu_core/baseline.md`, run release-mends, sources of commit
+  69efa03): the RTL of the debug-crossing mends at **65.4% utilization** (the judge's figure; 64.7% by the cells'
+  and SRAMs' areas over the core's 13,316.7 um²). The judge passed all 21 timing, layout, logic and deck checks it
+  ran (run cpu_core-start of release-mends, with the crossing list of commit 128a9c8), with slow-corner setup WNS
+  +120.2 ps (7.3% of 1650 ps, inside the 5 to 10% window), FF hold WNS +15.8 ps, no slew or capacitance violation,
+  43,097 cells after synthesis, standard-cell leakage 85,307.3 nW at TT and standard-cell area 5,566.1 um². The
+  flow has no ECO or metal patch for this layout or the ones it replaced.
+- The baseline of run release-65 (`runs/cpu_core/baseline_65.md`, RTL before the debug-crossing mends) is
+  replaced, and so is that of run s10 before it.
 - The earlier baseline of run s10 (58.6% utilization, RTL before the mends, `runs/cpu_core/baseline_s10.md`) is
   replaced. The runs below that name s10, full-s4, full-s6 or full-s7 were made on it.
 - A full-size pass ran end to end on the baseline (run full-s4, code of commit 2401dd2, 172 minutes,
@@ -204,13 +209,13 @@ Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, wh
 
 | item | state and reason |
 |---|---|
-| full-size layout of the debug-crossing mends | the full-size baseline and run release-65 above are of the RTL before the debug-crossing mends (sources of commit 7bcb7f4). A new layout of the mended RTL through the stock flow and the release chain on it (`make cpu_core-release` from a clean clone of commit 69efa03) had not finished when this README was written |
+| full-size fallback | on the baseline of the debug-crossing mends, run release-mends's pass fell back to flavor moves: two edited flops at func/SS, which hold the block's worst setup endpoints, routed 2.4 ps under their levels after the own null edit's allowance (0.93 ps at most), so the first attempt's downsizes and removals were all given up. Why the decision estimate missed those two endpoints by about 3 ps was not traced. The output still meets the four bars (`runs/cpu_core/release_mends.md`). No second pass was run on this baseline, so determinism is not rechecked there |
 | reduced block utilization | the reduced block for CI is placed at a CORE_UTILIZATION of 55, not at the 65% of the full block; it serves CI only and its figures are not release figures |
 | reduced block size | about 9,900 cells after synthesis and 10,283 in the layout, not a few thousand. Instructions are 32 bits wide, so XLEN cannot go below 32, and the 32-bit datapath, both caches, the FIFOs and the debug unit remain; the new parameters leave out only the multiplier, registers and half the request FIFO |
 | CI's reduced start | CI builds and judges its own start in every run. Two rehearsals (8 and 12 cores for the flow) built the same start, but a scratch build on 4 cores from an earlier text of the same RTL came out slightly different (SS WNS +85.5 against +84.4 ps), so the start is not shown to be independent of the machine. DRC and LVS were not run on it |
 | reduced start, DRC and LVS | the judge's decks were not run on the start that CI builds now, nor on its pass outputs. They passed on the output of the earlier reduced pass6 (`runs/cpu_core/decks.md`). The ASAP7 DRC samples 36 windows and LVS extracts no devices |
-| DRC coverage | the ASAP7 DRC deck runs on 36 of the die's 169 windows of 10 um. It passed on the baseline (`runs/cpu_core/decks.md`) and, in run full-s7, on the start and on the output with three more draws of 36 windows on the output (`runs/cpu_core/release.md`); how many distinct windows the draws covered was not counted, and the rest were not checked. The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device |
-| tool leakage sum | without a workload the tool's Liberty sum at TT reads 6.8% above the judge's leakage on the baseline (75.96 against 71.14 uW, run release-65), 9.3% on the layout of run s10 and 7.5% on the reduced start, since the judge weights Liberty states by its workload's pin duties. Given those duties as `power.activity`, the tool's figure equals the judge's on both starts (`runs/cpu_core/activity_leakage.md`, `runs/cpu_core_small/activity_leakage.md`), but no pass has run with the duties and the full configuration does not name them. Without them the two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
+| DRC coverage | the ASAP7 DRC deck runs on 36 of the die's 169 windows of 10 um. It passed on the baseline (`runs/cpu_core/decks.md`) and, in run full-s7, on the start and on the output with three more draws of 36 windows on the output (`runs/cpu_core/release.md`), and in run release-mends with one draw on each of the start, the output and the null edit (36 of 144 windows); how many distinct windows the draws covered was not counted, and the rest were not checked. The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device |
+| tool leakage sum | without a workload the tool's Liberty sum at TT reads 8.4% above the judge's leakage on the baseline (92.47 against 85.31 uW, run release-mends), 6.8% on the release-65 baseline, 9.3% on the layout of run s10 and 7.5% on the reduced start, since the judge weights Liberty states by its workload's pin duties. Given those duties as `power.activity`, the tool's figure equals the judge's on both starts (`runs/cpu_core/activity_leakage.md`, `runs/cpu_core_small/activity_leakage.md`), but no pass has run with the duties and the full configuration does not name them. Without them the two figures rank the baseline's flavor steps alike (Spearman 0.955), but the tool's best 500 moves take 89% of the best judge saving of 500 (`runs/cpu_core/leakage_figure.md`), so a block with little slack can lose part of what it could save |
 | report slack for WNS0 < 0 | `slack_ps` shows the raw slack, not the slack above floor, when a scene starts with negative WNS |
 | merged-net estimate | the worker timed a removed buffer's merged net with the two wires' Elmore delays added, which leaves out the output net's load behind the input net's resistance. The routed full-size core had 83 pins over the slew limit on three merged nets (up to 357 ps against an estimate of 264 ps). The worker now adds that term and puts the same pin at 346 ps before routing (`runs/cpu_core/merged_net.md`), but one of the three nets is still estimated 1.9 ps under the limit and routes 14.6 ps over it. The check after a batch now keeps the pins of a merged net that is not yet routed 10% under their slew and capacitance limits (`margins.merged_limit`, commit 2401dd2), and the post-route check reverts the geometric edits on a net over its limit (commit 9028613). The margin is sized from that one net, not measured over many |
 | flow log noise | both flow configurations print `expr: syntax error` several hundred times where make evaluates the setup margin with an empty period; the repair steps read the right margin (214 ps), but the cause was not traced |
@@ -225,11 +230,11 @@ Release 1.0 (commit 9a65136) met the same four bars on the layout of run s10, wh
 | `no_slack` as a reason | a cell that no decision round gave a reason reports `no_slack`, including a cell whose move was still waiting when the rounds ran out; on the tiny block 169 such cells sat 50 ps or more above their floor after 40 rounds, and the cause was not traced (`doc/user_guide.rst`). The tiny configuration's 15 rounds do not let its decisions settle |
 | `route.layer_rc` | the configuration requires it and `check` reads it, but no worker sources it |
 | `spread_timer` | 0.01 ps, the measured 0.0005 ps rounded up to a hundredth, from two null edits of one block (`runs/cpu_core/spread_timer.md`). A design whose worst endpoint sits where the workers' and the judge's timers differ could need more |
-| own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 14 minutes at full size in run full-s7 and 38 in run full-s6 on a busier machine. Run release-65's pass needed none, and its null-edit reroute of 761 nets took 30 minutes in the router beside a CI rehearsal |
-| pass time budget | missed on the 65% baseline: run release-65 spent 62.2 minutes outside the router and the extractor against the specification's aim of 40. Its decision rounds took 35.4 minutes against 20 (19.0 minutes of full timing dumps by the workers, 12 trims, the judge on the start beside it for the first 8 minutes), its final flavor round 12.6 against 3, each of its 15 rounds making a full timing dump, and check, load and verify 3.8, 3.3 and 4.7 against 3 each. On the layout of run s10, runs full-s7 and release-1.0 spent 33 and 36 minutes with decision rounds of 17.4 and 19.0. Each dump's workers and the controller took 1.6 to 2.2 times as long on the new layout, and why was not traced. An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again (review row S14) |
-| routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change. With the stepped router, run full-s7's one routing round took 14.1 minutes with checker and extraction and run release-65's 24.8 on the 65% baseline, inside the specification's 25, but run full-s6's second round took 33 minutes for 2 destroyed wires on a busier machine before the stepped router. Three attempts are recorded (review row S21) |
+| own null edit cost | a round that misses a setup level costs one more whole-die detailed route: 10 and 14 minutes on the reduced core, 14 minutes at full size in run full-s7 and 38 in run full-s6 on a busier machine. Run release-65's pass needed none. Run release-mends's pass made one of 746 nets after its second routing round (15.6 minutes), and the judge's null-edit reroute of the same nets took 14.7 minutes in the router |
+| pass time budget | missed on the 65% baselines: run release-mends spent about 51 minutes outside the router and the extractor (decision rounds 22.8, fallback rounds 17.4, post-route checks 3.8, verify 3.2, 21.8 minutes of timing dumps in all), and run release-65 spent 62.2 minutes outside the router and the extractor against the specification's aim of 40. Its decision rounds took 35.4 minutes against 20 (19.0 minutes of full timing dumps by the workers, 12 trims, the judge on the start beside it for the first 8 minutes), its final flavor round 12.6 against 3, each of its 15 rounds making a full timing dump, and check, load and verify 3.8, 3.3 and 4.7 against 3 each. On the layout of run s10, runs full-s7 and release-1.0 spent 33 and 36 minutes with decision rounds of 17.4 and 19.0. Each dump's workers and the controller took 1.6 to 2.2 times as long on the new layout, and why was not traced. An exchange of only the pins a change can reach is not built, and a fallback still starts its decision rounds again (review row S14) |
+| routing round time | the detailed router visits every tile in pin access and iteration 0 however few nets change. With the stepped router, run full-s7's one routing round took 14.1 minutes with checker and extraction run release-65's 24.8 on the 65% baseline and run release-mends's two rounds 17.3 and 9.8, inside the specification's 25, but run full-s6's second round took 33 minutes for 2 destroyed wires on a busier machine before the stepped router. Three attempts are recorded (review row S21) |
 | scene rounding | a scene's setup WNS and TNS are held to 0.001 ps (specification, Decision engine), set from one 0.0001 ps residue on the tiny block and not measured at full size (review rows S22 to S25). A scene with no allowance can therefore end up to 0.001 ps under its start, while bar 2 has no tolerance; the judge prints slack to 0.001 ps |
 | workload activity | `power.activity` reads SAIF and `set_power_activity` files, not the judge's own `activity.tcl`, which must first be turned into `set_power_activity` lines (`runs/cpu_core_small/activity_leakage.md`). A cell whose state pins the file covers only in part keeps its mean figure, so a sparse file biases the ranking toward the cells it misses; nothing checks that the file is the block's workload (a testbench scope above the block matches nothing); SAIF `TB`, `IK` and `COND` records are refused, and names that collide once escapes are dropped have no rule (review rows S28, S30, S31). No pass has run with duties |
 | first timing dump after an apply | a second dump with no edit in between differs in 54 pin lines by about 0.01 ps (required times on one leaf clock buffer and some bus-interface flops and output buffers); the controller reads the first. Not traced (`runs/cpu_core/timing_exchange.md`) |
-| hold cells | no full-size hold cell has been removed: run release-65 considered 21 and kept 20 for `hold_margin` and gave one a flavor step (FF hold WNS +8.2 ps at the start and +7.9 ps on the output), and run full-s7 on the earlier layout kept all 19. A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
+| hold cells | no full-size hold cell has been removed: run release-mends considered 6 and kept them in its fallback (FF hold WNS +15.8 ps at the start and on the output), run release-65 considered 21 and kept 20 for `hold_margin` and gave one a flavor step (FF hold WNS +8.2 ps at the start and +7.9 ps on the output), and run full-s7 on the earlier layout kept all 19. A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
 | CI time | 52 minutes in the rehearsal at commit 44e65e0 beside the full-size flow, and 73 at f50531d beside the release chain, so CI misses its aim of 20 minutes. The longest chain is the reduced flow (23 minutes, most of it detailed routing), a pass (19 minutes with one routing round, 31 at f50531d with an own null edit as well), the judge and the null edit. The time-outs of the longest chain add up to 169 minutes |
