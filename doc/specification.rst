@@ -723,21 +723,21 @@ A pass must spend at most 40 minutes outside the router and the extractor on the
 fits a working session. The budget is split by step. The figures are the measured minutes of runs full-s4 and
 full-s6 (``runs/cpu_core/full_pass_s6.md``) and of run full-s7 (``runs/cpu_core/release.md``), which shared a less
 loaded machine, on the layout of run s10, and of run release-65 (``runs/cpu_core/release_65.md``) on the 65%
-baseline.
+baseline and of run release-mends (``runs/cpu_core/release_mends.md``) on the baseline of the debug-crossing mends.
 
-=======================  ======  =======  =======  =======  ==========  =======================================================
-step                     budget  full-s4  full-s6  full-s7  release-65  what sets it
-=======================  ======  =======  =======  =======  ==========  =======================================================
-check                    3       3.0      4.9      1.6      3.8         reading Liberty, the database and the SPEF once
-load                     3       2.5      3.1      2.0      3.3         six workers read the database and SPEF in parallel
-decision rounds          20      44.3     43.4     17.4     35.4        a full timing dump and parse after every apply and trim
-post-route checks        4       4.8      5.1      1.9      1.9         a worker reload and a dump for every routing round
-own null edits           4       -        84       14.4     -           two worker reloads and dumps for each null edit
-final flavor round       3       -        -        7.2      12.6        as decision rounds, with fewer moves
-verify                   3       7.2      6.7      2.9      4.7         fresh workers and the router's checker
-fallback                 0       42.8     43       -        -           a fallback starts its decision rounds again
-total                    40      105      105      33       62          without the null edits
-=======================  ======  =======  =======  =======  ==========  =======================================================
+=======================  ======  =======  =======  =======  ==========  =============  =======================================================
+step                     budget  full-s4  full-s6  full-s7  release-65  release-mends  what sets it
+=======================  ======  =======  =======  =======  ==========  =============  =======================================================
+check                    3       3.0      4.9      1.6      3.8         1.8            reading Liberty, the database and the SPEF once
+load                     3       2.5      3.1      2.0      3.3         1.6            six workers read the database and SPEF in parallel
+decision rounds          20      44.3     43.4     17.4     35.4        22.8           a full timing dump and parse after every apply and trim
+post-route checks        4       4.8      5.1      1.9      1.9         3.8            a worker reload and a dump for every routing round
+own null edits           4       -        84       14.4     -           15.6           two worker reloads and dumps for each null edit
+final flavor round       3       -        -        7.2      12.6        -              as decision rounds, with fewer moves
+verify                   3       7.2      6.7      2.9      4.7         3.2            fresh workers and the router's checker
+fallback                 0       42.8     43       -        -           17.4           a fallback starts its decision rounds again
+total                    40      105      105      33       62          51             without the null edits
+=======================  ======  =======  =======  =======  ==========  =============  =======================================================
 
 Run full-s6 made two own null edits (37.7 and 46.2 minutes), whose time was not split between the router and the
 workers, and both runs fell back before their final flavor round. In the 15 decision rounds of run full-s6 the
@@ -748,7 +748,9 @@ own queries through Tcl. In run full-s7, on a less loaded machine, the decision 
 dumping, 2.8 parsing, 2.9 planning) and met their budget, while the final flavor round, with a full dump in each of
 its 15 rounds, took 7.2. On the 65% baseline (run release-65, mostly alone on the machine) the decision rounds took
 35.4 minutes (19.0 dumping, 4.6 parsing, 6.3 planning, 3.2 applying, with 12 trims) and the final flavor round
-12.6, so the pass missed the budget at 62 minutes. An exchange that sends only the pins a change can reach,
+12.6, so the pass missed the budget at 62 minutes. Run release-mends fell back after its second routing round
+and its own null edit (15.6 minutes, mostly in the router), and its fallback rounds took 17.4 minutes, so it
+missed the budget at about 51 minutes with 21.8 minutes of timing dumps. An exchange that sends only the pins a change can reach,
 instead of every pin, is not built.
 
 Determinism
