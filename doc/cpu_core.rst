@@ -457,8 +457,8 @@ clears only while the far end is cleared, that neither end is up while cleared, 
 each end stops a cycle before its clear and comes up a cycle after it, that an end comes
 up only after a clear that followed its domain's last reset (and, for the far end, the
 last core reset), that the far end comes up only once the core end has been up since the
-far end's last clear, and that the link is up again within twelve cycles of each clock
-after the last release.
+far end's last clear, and that the link is up again after the last release within the
+time that Resets gives.
 
 ``make cpu_core-reset-check`` (``tools/reset_clear_check.py``) checks the structure
 that Resets relies on. It reads each size of the block with Yosys and traces the
