@@ -169,16 +169,17 @@ utilization, `runs/cpu_core/release.md`).
   and second core resets during bring-up (`+test=reset_random`); they passed 150 seeds in each clock setting and
   configuration (1,350 runs) at commit 44e65e0. On an earlier RTL they caught planted faults that delay the
   request FIFO's valid or `dbg_req_ready` by 300 ps in 9 and 8 of 200 seeds.
-- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 44e65e0, from an empty
-  build folder, passed all 17 steps in 52 minutes beside the full-size flow (`runs/ci/rehearsal.md`). Both passes
+- CI: a rehearsal of `.ci/run` with CI=true and an empty HOME in a fresh clone of commit 02a5313, from an empty
+  build folder, passed all 17 steps in 31 minutes alone on the machine, and one at 44e65e0 in 52 minutes beside the
+  full-size flow, with the same change list (`runs/ci/rehearsal.md`). Both passes
   kept their routed edits after one clean routing round with no own null edit (35 downsizes, 42 flavor steps with
   a downsize, 14 removals), gave the same change list and report byte for byte, and compare found all four bars
   met with standard-cell leakage at TT from 17,184.9 to 10,545.2 nW (-38.6%) and area from 1,386.6 to 1,382.4 um².
-- Unit tests: 933 pass on six workers in 8 minutes beside a full-size flow (CI rehearsal at commit 44e65e0), among them the
+- Unit tests: 933 pass on six workers in 4 minutes (CI rehearsal at commit 02a5313), among them the
   tiny pass of the user guide end to end and the tests named in `doc/design_review.rst`; no test is marked as an
   expected failure.
 - Planted faults: all five rows of `tests/faults/faults.tsv` are caught, each by the first check that fails on
-  the faulty copy and passes on a clean one, in 122 s in the rehearsal at 44e65e0. A missed fault, a crash and a time-out were each seen
+  the faulty copy and passes on a clean one, in 116 s in the rehearsal at 02a5313. A missed fault, a crash and a time-out were each seen
   to fail the run.
 - Hold cells are recognized from timing alone and counted in `summary.json` and `report.tsv` (specification, Hold
   cells; `test_hold_cells.py`, `test_spec_hold_cells.py`). A removal's hold estimate credits the driver's slower
@@ -237,4 +238,4 @@ utilization, `runs/cpu_core/release.md`).
 | workload activity | `power.activity` reads SAIF and `set_power_activity` files, not the judge's own `activity.tcl`, which must first be turned into `set_power_activity` lines (`runs/cpu_core_small/activity_leakage.md`). A cell whose state pins the file covers only in part keeps its mean figure, so a sparse file biases the ranking toward the cells it misses; nothing checks that the file is the block's workload (a testbench scope above the block matches nothing); SAIF `TB`, `IK` and `COND` records are refused, and names that collide once escapes are dropped have no rule (review rows S28, S30, S31). No pass has run with duties |
 | first timing dump after an apply | a second dump with no edit in between differs in 54 pin lines by about 0.01 ps (required times on one leaf clock buffer and some bus-interface flops and output buffers); the controller reads the first. Not traced (`runs/cpu_core/timing_exchange.md`) |
 | hold cells | no full-size hold cell has been removed: run release-mends considered 6 and kept them in its fallback (FF hold WNS +15.8 ps at the start and on the output), run release-65 considered 21 and kept 20 for `hold_margin` and gave one a flavor step (FF hold WNS +8.2 ps at the start and +7.9 ps on the output), and run full-s7 on the earlier layout kept all 19. A removal's hold estimate credits the driver's slower early arc on the lightest merged net, at most the buffer's own early delay; routing can leave that net with less wire than assumed, and after routing hold keeps only the timer margin. The tiny block's hold cells drive one load each, so none is removed there either |
-| CI time | 52 minutes in the rehearsal at commit 44e65e0 beside the full-size flow, and 73 at f50531d beside the release chain, so CI misses its aim of 20 minutes. The longest chain is the reduced flow (23 minutes, most of it detailed routing), a pass (19 minutes with one routing round, 31 at f50531d with an own null edit as well), the judge and the null edit. The time-outs of the longest chain add up to 169 minutes |
+| CI time | 31 minutes in the rehearsal at commit 02a5313 alone on the machine, 52 at 44e65e0 beside the full-size flow and 73 at f50531d beside the release chain, so CI misses its aim of 20 minutes. The longest chain is the reduced flow (14 minutes alone, 23 beside the full-size flow, most of it detailed routing), a pass (12 minutes alone with one routing round, 31 at f50531d with an own null edit as well), the judge and the null edit. The time-outs of the longest chain add up to 169 minutes |

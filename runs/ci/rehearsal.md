@@ -216,3 +216,18 @@ edit: 1,013 flavor steps, 35 downsizes, 42 flavor steps with a downsize and 14 r
 none removed. The two change lists and reports were equal, and the bars were met with standard-cell leakage at TT
 from 17,184.9 to 10,545.2 nW (-38.6%), func/SS setup WNS from 85.80 to 86.27 ps and area from 1,386.6309 to
 1,382.3590 um². Commit 31b5acc after it changed the link bench's power-up arming, documents and records.
+
+## Rehearsal at commit 02a5313 (alone on the machine)
+
+`.ci/run` ran with CI=true and an empty HOME in a fresh clone of commit 02a5313, from an empty build folder, with
+nothing else running. Since 44e65e0 the commits changed the link bench's power-up arming, the full block's
+crossing list, the model check (not in CI), documents and records.
+
+    ci: tools pass 1, resets pass 1, bench pass 35, tiny pass 117, unit pass 248 (933 tests), flow pass 846,
+    spef pass 2, judge-start pass 111, faults pass 116, pass1 pass 716, coverage pass 0, pass2 pass 720,
+    changes pass 0, judge pass 128, null pass 220, judge-null pass 96, bars pass 1; 1882 s in all
+    17 passed, 0 failed
+
+The pass's change list equals that of the rehearsal at 44e65e0 byte for byte, and the bars are the same to the last
+digit (standard-cell leakage at TT from 17,184.9 to 10,545.2 nW, -38.6%). Later commits changed documents and
+records only.
